@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A
+second reading of the plan against the requirements added cases S1 to S3. Each row gives the failing case, the fix that the
+specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Classification by the degree of the truncated locator. Thirty errors at indices 0 to 29 with S_1 to S_29 zero give
+       L = 1 and no roots. The same word plus 14 more errors gives L = 15 with a degree-14 locator and 14 roots. S_0 to S_28
+       zero with S_29 nonzero gives L = 30. All three were called miscorrected.
+     - serious
+     - The solver hands over L in full (0 to 30). A codeword is miscorrected only when N > 15, L <= 15 and the root count
+       equals L.
+     - Cases A, B and C written by the model into tests/cases, run ``test=directed``
+   * - R2
+     - With every codeword failing, a kept capture region is evicted about 510 cycles after it was kept, while reading it
+       takes about 60 AXI reads, so a burst of failures can never be read whole.
+     - serious
+     - ``CAPTURE_HOLD`` stops eviction. New codewords then take only free regions, and a failed codeword without a region
+       counts in ``MISSED_CAPTURES``.
+     - ``test=capture``
+   * - R3
+     - A count read waits behind saturated records. A core reset clears the core's request and the port waits forever, or an
+       AXI reset leaves the core holding a request whose answer is returned for the next read.
+     - serious
+     - The AXI side owns each core access with a toggle tag and a time-out of 128 ``axi_clk`` cycles, and answers SLVERR when
+       ``rst_n`` arrives. The core drops a pending request when it sees the AXI reset.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=collide``
+   * - R4
+     - ``rst_n`` in the middle of a histogram clear leaves the rest of the memory uncleared with the status idle, and a clear
+       written during ``rst_n`` is acknowledged and lost.
+     - serious
+     - A clear request stays set until the core reports the walk done, and a cut walk restarts. Writes to ``CLEAR`` are held
+       off while ``rst_n`` is low.
+     - ``test=reset_core``
+   * - R5
+     - ``rst_n`` ends in the middle of a codeword. The fragment is decoded with too few errors and enters the statistics.
+     - serious
+     - After ``rst_n`` the intake discards records up to and including the first end mark, gives no outcome and counts a lost
+       codeword.
+     - ``test=reset_core``
+   * - R6
+     - A 64-bit bin read as two halves across a carry out of the low half is 2^32 wrong. Capture words straddle halves the
+       same way.
+     - serious
+     - A low-half read latches the whole value, and the high-half read returns the latched half.
+     - ``test=collide``
+   * - R7
+     - With the ``axi_clk`` gate as a sink of the core tree, the divided clock arrives about 115 ps late, over its insertion
+       limit, and every crossing needs about 75 ps of hold padding.
+     - serious
+     - The gate is fed from a trunk tap ahead of the core tree, and its tree is balanced to within 20 ps of the ``clk``
+       sinks.
+     - Own insertion and skew measurement of both clocks on the first routed database, recorded in runs/
+   * - R8
+     - Fifteen errors plus one record with a zero pattern give N = 16 while the syndromes describe 15 errors, so the
+       codeword is called miscorrected.
+     - minor
+     - The intake drops zero patterns and counts them. A repeated index is outside the input contract and is counted as given.
+     - ``test=directed``
+   * - R9
+     - A codeword that ends on the third record of a word, with one more record in the end-mark cycle, writes two capture
+       words in consecutive cycles. An arbiter with fixed one-in-three slots would drop the second.
+     - minor
+     - Up to two capture writes in a row at a codeword end. AXI reads wait on busy cycles.
+     - ``test=collide``
+   * - R10
+     - The kit update adds capacitance to clock nets too. Insertion grows by about 10 ps and clock-pin slew by about 4 ps,
+       so an original closed just inside those limits fails them after the update.
+     - minor
+     - The first routed database is timed on the generated updated kit, and the original closes with the margins that this
+       shows.
+     - Updated-kit timing of the first routed database, recorded in runs/
+   * - R11
+     - The cell estimate read as 46k logic cells plus 5k flip-flops, leaving no room to raise P.
+     - minor
+     - The estimate includes the flip-flops. 50,000 is the first-synthesis count, and later buffers come on top.
+     - Cell count of the first synthesis and the chosen P, recorded in runs/
+   * - S1
+     - The configuration lives in the AXI domain, which ``s_axi_aresetn`` resets, yet the engine must keep its configuration
+       through an AXI reset. Resetting it drops the hold bit and changes the interval length in mid-run. Leaving it out of
+       every reset leaves it random at power-up, since ``rst_n`` alone must not touch it either.
+     - serious
+     - Configuration and clear requests reset only when both resets are low at one ``axi_clk`` edge, and keep their values
+       through either reset alone. Power-up asserts both.
+     - ``test=reset_axi``, ``test=reset_min``
+   * - S2
+     - At 400G a codeword can carry 85 records on one slot, 29 capture words, while a region has 16. Record 49 wraps over the
+       codeword's first records or runs into the next region.
+     - serious
+     - A slot stores at most 48 records of a codeword and marks the slot truncated in the directory. The directory's count
+       covers all records.
+     - ``test=capture``
+   * - S3
+     - The four counts of an interval entry take four reads. An interval end between them mixes counts of two intervals 256
+       apart, with every read OKAY.
+     - serious
+     - The interval entry is a 128-bit wide value. Reading its first word latches all four counts, and the other words
+       return the latch.
+     - ``test=collide``

@@ -1,0 +1,251 @@
+Resiant-FSE specification
+=========================
+
+Resiant-FSE (``fse``) is one of the eight statistics engines behind the pattern checker of a 400G/800G bit-error-rate
+analyzer. The checker knows the transmitted pattern, so it hands each engine the exact symbol errors of every RS(544,514)
+codeword that it deals to it. The engine emulates a KP4 decoder on those errors (IEEE 802.3 clause 119: GF(2^10),
+t = 15), classifies each codeword, reports the outcome to the trigger matrix and keeps the statistics that the analyzer's
+software reads. It is closed on ASAP7 at 830.08 MHz as one flat block with ten SRAM macros.
+
+What is seen at the ports and registers is specified in the interface specification. This document gives the arithmetic,
+the structure and the physical plan.
+
+Rates
+-----
+
+The SerDes word clock is 106.25 Gb/s over 128 bits, 830.08 MHz. Eight engines share 156.25 M codewords/s at 800G, so each
+engine sees one codeword every 42.5 core cycles, with end marks alternately 42 and 43 cycles apart. At 400G an engine sees
+one codeword every 85 cycles. Every unit that holds a codeword for more than one cycle finishes it within 36 cycles, which is
+the shortest end-mark spacing that the intake accepts, so the engine keeps up with every codeword at 800G even when every
+codeword exceeds t.
+
+Decoder arithmetic
+------------------
+
+The field is GF(2^10) with p(x) = x^10 + x^3 + 1 and alpha = x. Elements are 10-bit words in the polynomial basis. Symbol
+index i (0 to 543, index 0 sent first) has the locator X_i = alpha^(543 - i). A counted record with error pattern e adds
+e X_i^j to the syndrome S_j, for j = 0 to 29, since the generator's roots are alpha^0 to alpha^29. Each record slot has its
+own syndrome unit, and the two sets are added.
+
+The solver is the inversionless Berlekamp-Massey algorithm with 16 locator coefficients. Terms of degree 16 and above are
+dropped, and the register length L is kept in full (0 to 30):
+
+.. code-block:: text
+
+   lambda = 1, b = 1, gamma = 1, L = 0
+   for r = 0 to 29
+       delta = sum over i = 0 to min(15, r) of lambda[i] S[r - i]
+       lambda' = gamma lambda + delta x b            (terms above x^15 dropped)
+       if delta != 0 and 2L <= r:  b = lambda, L = r + 1 - L, gamma = delta
+       else:                       b = x b          (terms above x^15 dropped)
+       lambda = lambda'
+
+L never falls, so once L exceeds 15 the codeword is uncorrectable whatever the dropped terms would have done. While L stays at
+15 or below, the locator and b have degree 15 or less and nothing is dropped. lambda[0] is never zero.
+
+The Chien search counts the positions i in 0 to 543 at which lambda(alpha^-(543 - i)) = 0. Roots among the 479 positions
+that the shortened code does not use are not counted. The classification then follows the table in the interface
+specification (section Outcomes). The degree of the locator is never used, because it can be below L. Finding R1 of the design
+review gives three codewords for which it would be wrong.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Latency (cycles)
+     - Occupancy per codeword (cycles)
+   * - record intake
+     - registers both record slots and the end mark at the west edge, drops and counts bad records, counts N, numbers
+       codewords, checks end-mark spacing, discards the fragment after ``rst_n``
+     - 1
+     - 1
+   * - syndrome unit A and B
+     - X from a 544-entry table, a 15-stage power chain with two products a stage, 30 accumulators, an end token that
+       snapshots each S_j as it passes
+     - 16
+     - 1
+   * - syndrome combine
+     - S_j(A) + S_j(B), hand-off register to the solver
+     - 1
+     - 1
+   * - solver
+     - one Berlekamp-Massey iteration per cycle, 30 iterations
+     - 32
+     - 32
+   * - Chien search
+     - P positions a cycle over 0 to 543, constant multipliers and XOR trees, a register after the evaluation, zero detect and
+       root count
+     - 36
+     - 33
+   * - classify and outcome
+     - class from N, L and the root count, east-edge registers
+     - 2
+     - 1
+   * - per-index counts
+     - one read-increment-write per slot and cycle through the count memories
+     -
+     -
+   * - histogram, intervals, capture
+     - one histogram update and one interval update per outcome, capture writes per three records
+     -
+     -
+   * - AXI4-Lite port and registers
+     - register file on ``axi_clk``, requests to the core domain, wide-value latch
+     -
+     -
+
+Codeword information (N, frame starts, sequence number) waits beside the decoder in a four-entry FIFO, so outcomes leave in
+order at a fixed latency. The values in the table are those planned at P = 17. The measured ones are in section Latency and
+throughput.
+
+Chien parallelism
+~~~~~~~~~~~~~~~~~
+
+P sets the size of the Chien array, about 650 cells a step. It is chosen within 16 to 24 to bring the first synthesis nearest
+50,000 cells. The choice and the count that it gave are recorded in section Size.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The end-mark-to-outcome latency limit is 116 cycles. The measured latency and throughput of the sustained workload run are
+in the README's table of targets.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Use
+   * - per-index counts, indices 0 to 255 and 256 to 511 of a slot, two 32-bit counts a word
+     - fakeregfile_128x64
+     - 4
+     - one read-increment-write per slot and cycle, write mask selects the count
+   * - per-index counts, indices 512 to 543 of a slot
+     - fakeregfile_64x64
+     - 2
+     - as above, 16 of 64 words used
+   * - errored symbols per codeword, 128 bins of 64 bits
+     - fakeram7_128x64
+     - 1
+     - one read-modify-write per outcome
+   * - interval counts, 256 entries of four 32-bit counts
+     - fakeram_256x128
+     - 1
+     - one write per interval end
+   * - failed-codeword records, one memory a slot, 16 regions of 16 words
+     - fakeram_256x64
+     - 2
+     - one write per three records, up to two writes in a row at a codeword end
+
+Each macro sits behind a wrapper. The record path always has priority, and AXI reads use the free cycles. The kit's Liberty
+files of these macros are typical only (0.7 V, 25 C), so every SRAM timing and power figure in this project is an estimate.
+The SDC derates the macros by 10% in both directions to cover that.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+   * - ``clk``
+     - port, northeast corner
+     - 830.08 MHz
+     - 1204.7 ps
+   * - ``axi_clk``
+     - clock gate on ``clk``, enabled in alternate cycles, edges 1, 2 and 5 of ``clk``
+     - 415.04 MHz
+     - 2409.4 ps
+
+The divider's enable flop toggles freely and is realigned by ``aclk_sync``. It has no reset, so neither reset moves
+``axi_clk``. Every transfer between ``clk`` and ``axi_clk`` is a single-cycle register-to-register path timed without
+exception. The AXI side owns every access to the core domain, so a core reset or a saturated record path can never hang the
+register port.
+
+Both resets are synchronous because the ASAP7 scan flops have no asynchronous reset. The core sees the AXI reset only
+through an ``axi_clk`` register, because the port's input budget of 1200 ps leaves no time before the next core edge. The
+reset rules and minimum lengths are stated in the interface specification (section Resets). The minimum length of ``rst_n``
+(8 core cycles) covers two ``axi_clk`` edges, so the AXI side sees every core reset. That of ``s_axi_aresetn`` (4 ``axi_clk``
+cycles) covers the register through which the core sees it.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``clk`` runs at 100 MHz, ``scan_en`` forces the AXI clock gate on, and 16
+chains stitched by placement shift every flop of both domains. ASAP7 scan flops have only an inverted output, so the chains
+invert.
+
+Timing budgets
+--------------
+
+The slow corner is SS, 0.63 V, 100 C. The setup uncertainty is 36 ps and the hold uncertainty 8 ps, with a 5% derate on
+cells and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside, after uncertainty
+   * - records, ``rst_n``, ``aclk_sync`` (input, ``clk``)
+     - 540 ps
+     - 628.7 ps
+   * - outcomes (output, ``clk``)
+     - 480 ps
+     - 688.7 ps
+   * - AXI4-Lite (both ways, ``axi_clk``)
+     - 1200 ps
+     - 1173.4 ps
+   * - scan (both ways, ``shift``)
+     - 3 ns
+     - 6.96 ns
+
+Port budgets count from the mean clock arrival at the registers. Every port is driven by a BUFx4 and loads 5 fF. Clock
+insertion is held to 350 ps for ``clk`` and 420 ps for ``axi_clk``, and skew to 80 ps.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle, wide in x, sized at 46% starting utilization. The outline is fixed at RTL freeze from the
+synthesized area. The planned figures were about 7,500 um2 of cells and 4,762 um2 of macros, which give a core of about
+206 by 129 um. The values of the current netlist are in section Size.
+
+Records enter on the west edge. Slot A's three count memories, its capture memory and the codeword histogram stand along the
+south edge of the western half, slot B's four along the north edge. Macros are paired back to back (orientations N and FN)
+so that their pin edges face open channels of at least 10 um with soft placement blockages, room for about five hold buffers
+per input pin. Intake and both syndrome units sit between the macro rows, slot A to the south. The solver is in the centre
+and the Chien array east of it, at a lower placement density, because it is dense XOR logic bound by wiring. Classify, the
+outcome registers and the interval counts sit on the east edge beside the interval memory, which stands against the south edge
+about 20 um from the east edge with its pins facing west. The AXI port and register file are at the north centre with the
+clock gate for ``axi_clk``. Outcomes leave on the east edge, AXI4-Lite uses the north edge and scan the south edge.
+
+``clk`` enters at the northeast corner. A trunk of placed clock buffers on M6 and M7 carries it to the centre of the register
+mass, west of the die centre, where the tree starts. The ``axi_clk`` gate is fed from a tap of that trunk where it passes the
+north centre, ahead of the core tree, and its tree is balanced to within 20 ps of the ``clk`` sinks (finding R7). The
+macros' clock pins join the register tree after it is built.
+
+Signals route on M1 to M7. Power uses M1 and M2 rails, straps on M5 to M7, and a mesh on M8 and M9 with the block pins on M9.
+The logic is estimated at 15 to 25 mW at the typical corner, plus 32 mW for the SRAMs (3 mW each, 5 mW for the 256x128,
+estimates). The static drop limit is 2.5% of 0.7 V, 17.5 mV on each rail.
+
+Kit update
+----------
+
+After sign-off the kit release bans every xp33 cell in all three Vts and the SLVT XOR2 and XNOR2 cells, and raises wire
+capacitance 10% on M1 to M4 and 6% on M5 to M7, in placement RC and in extraction. A script generates the updated kit from
+the installed one. The ECO works on the frozen routed database, swaps every banned instance, repairs timing with at most 5%
+of the other standard-cell instances changed, and reroutes incrementally. SLVT stays at or below 25% of cells in both
+databases.
+
+Size
+----
+
+The first synthesis count, the chosen P and the outline are recorded in runs/ and copied here at RTL freeze.

@@ -1,0 +1,72 @@
+ASAP7 := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECKS := $(BUILD)/checks
+
+# UPDATED KIT
+KIT_UPDATE := build/kit_update
+KIT_INPUTS := $(ASAP7)/setRC.tcl $(ASAP7)/rcx_patterns.rules $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef $(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+  $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*)))
+
+$(KIT_UPDATE)/keys/kit.key: FORCE
+	$(call update_key,scripts/make_updated_kit.py $(KIT_INPUTS),)
+
+$(KIT_UPDATE)/kit_update.log: $(KIT_UPDATE)/keys/kit.key
+	@rm -f $@
+	python3 scripts/make_updated_kit.py --platform $(ASAP7) --out $(KIT_UPDATE)
+
+.PHONY: updated-kit
+updated-kit: $(KIT_UPDATE)/kit_update.log
+
+# CLOCK TREE
+# The sign-off tool holds register clock pins to 60 ps at the typical corner. These checks hold every pin of the
+# tree to the same figure at every corner. Parasitics are the sign-off run's own, so they follow 'signoff run'.
+CLOCK_SLEW_LIMIT_PS ?= 60
+CLOCK_CORNERS := SS TT FF
+SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+ECO_ODB ?= build/$(DESIGN)_eco/final.odb
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN)_eco/parasitics
+
+clock_spefs = $(foreach corner,$(CLOCK_CORNERS),SPEF_$(corner)=$(1)/$(corner).spef)
+
+# Insertion and skew limits belong to the functional clocks, so shift mode is held to the slew limit alone.
+.PHONY: check-clocks check-clocks-eco
+check-clocks: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	set -o pipefail; ODB=$< SDC=$(FUNC_SDC) MODE=func CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	  $(call clock_spefs,$(SPEF_DIR)) $(OPENROAD) scripts/check_clocks.tcl | tee $(CHECKS)/clocks_func.log
+	set -o pipefail; ODB=$< SDC=$(SHIFT_SDC) MODE=shift CLOCKS= CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	  $(call clock_spefs,$(SPEF_DIR)) $(OPENROAD) scripts/check_clocks.tcl | tee $(CHECKS)/clocks_shift.log
+
+# The ECO database is timed on the updated kit's Liberty and on parasitics from its scaled rules.
+check-clocks-eco: $(ECO_ODB) $(KIT_UPDATE)/kit_update.log
+	@mkdir -p $(CHECKS)
+	set -o pipefail; ODB=$< SDC=$(FUNC_SDC) MODE=func LIB_DIR=$(KIT_UPDATE)/lib CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	  $(call clock_spefs,$(ECO_SPEF_DIR)) $(OPENROAD) scripts/check_clocks.tcl | tee $(CHECKS)/clocks_eco_func.log
+	set -o pipefail; ODB=$< SDC=$(SHIFT_SDC) MODE=shift CLOCKS= LIB_DIR=$(KIT_UPDATE)/lib CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	  $(call clock_spefs,$(ECO_SPEF_DIR)) $(OPENROAD) scripts/check_clocks.tcl | tee $(CHECKS)/clocks_eco_shift.log
+
+# THRESHOLD FLAVOURS
+.PHONY: check-vt check-vt-eco
+check-vt: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	set -o pipefail; ODB=$< $(OPENROAD) scripts/check_vt.tcl | tee $(CHECKS)/vt.log
+
+check-vt-eco: $(ECO_ODB)
+	@mkdir -p $(CHECKS)
+	set -o pipefail; ODB=$< $(OPENROAD) scripts/check_vt.tcl | tee $(CHECKS)/vt_eco.log
+
+# FOUR-STATE RESET
+XPROP := $(BUILD)/xprop
+XPROP_INPUTS := scripts/xprop_check tests/xprop/fse_xprop_tb.sv $(wildcard rtl/*.sv tb/macros/*.sv) \
+  $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(XPROP)/keys/xprop.key: FORCE
+	$(call update_key,$(XPROP_INPUTS),)
+
+$(XPROP)/xprop.pass: $(XPROP)/keys/xprop.key
+	@rm -f $@
+	XPROP_DIR=$(XPROP) scripts/xprop_check
+	cp $(XPROP)/simulation.log $@
+
+.PHONY: xprop
+xprop: $(XPROP)/xprop.pass
