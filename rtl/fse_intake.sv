@@ -30,6 +30,38 @@ module fse_intake (
   localparam logic [9:0] LAST_INDEX = 10'd543;
   localparam logic [5:0] MINIMUM_SPACING = 6'd36;
 
+  // PORT REGISTERS
+  // The records are taken into flops at the west edge before any logic, because the 540 ps input budget
+  // leaves no room for the filter and the count in the same cycle.
+  logic       port_a_valid;
+  logic [9:0] port_a_index;
+  logic [9:0] port_a_error;
+  logic       port_b_valid;
+  logic [9:0] port_b_index;
+  logic [9:0] port_b_error;
+  logic       port_cw_end;
+  logic [3:0] port_frame_starts;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_a_valid <= 1'b0;
+      port_b_valid <= 1'b0;
+      port_cw_end <= 1'b0;
+    end else begin
+      port_a_valid <= rec_a_valid;
+      port_b_valid <= rec_b_valid;
+      port_cw_end <= rec_cw_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_a_index <= rec_a_index;
+    port_a_error <= rec_a_error;
+    port_b_index <= rec_b_index;
+    port_b_error <= rec_b_error;
+    port_frame_starts <= rec_frame_starts;
+  end
+
   // RECORD FILTER
   logic fragment;                // discarding up to the first end mark after reset
   logic a_in_range;
@@ -41,13 +73,13 @@ module fse_intake (
   logic a_counted;
   logic b_counted;
 
-  assign a_in_range = rec_a_index <= LAST_INDEX;
-  assign b_in_range = rec_b_index <= LAST_INDEX;
-  assign a_nonzero = |rec_a_error;
-  assign b_nonzero = |rec_b_error;
+  assign a_in_range = port_a_index <= LAST_INDEX;
+  assign b_in_range = port_b_index <= LAST_INDEX;
+  assign a_nonzero = |port_a_error;
+  assign b_nonzero = |port_b_error;
 
-  assign a_present = rec_a_valid && !fragment;
-  assign b_present = rec_b_valid && !fragment;
+  assign a_present = port_a_valid && !fragment;
+  assign b_present = port_b_valid && !fragment;
 
   assign a_counted = a_present && a_in_range && a_nonzero;
   assign b_counted = b_present && b_in_range && b_nonzero;
@@ -67,10 +99,10 @@ module fse_intake (
   end
 
   always_ff @(posedge clk) begin
-    a_index <= rec_a_index;
-    a_error <= rec_a_error;
-    b_index <= rec_b_index;
-    b_error <= rec_b_error;
+    a_index <= port_a_index;
+    a_error <= port_a_error;
+    b_index <= port_b_index;
+    b_error <= port_b_error;
   end
 
   // ERRORED SYMBOLS PER CODEWORD
@@ -93,13 +125,13 @@ module fse_intake (
   logic       end_seen;
   logic       end_accepted;
 
-  assign end_seen = rec_cw_end && !fragment;
+  assign end_seen = port_cw_end && !fragment;
   assign end_accepted = spacing == MINIMUM_SPACING;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fragment <= 1'b1;
-    end else if (rec_cw_end) begin
+    end else if (port_cw_end) begin
       fragment <= 1'b0;
     end
   end
@@ -123,13 +155,13 @@ module fse_intake (
     end else begin
       end_valid <= end_seen;
       end_keep <= end_seen && end_accepted;
-      lost_codeword <= rec_cw_end && !(end_seen && end_accepted);
+      lost_codeword <= port_cw_end && !(end_seen && end_accepted);
       spacing_error <= end_seen && !end_accepted;
     end
   end
 
   always_ff @(posedge clk) begin
-    end_frame_starts <= rec_frame_starts;
+    end_frame_starts <= port_frame_starts;
   end
 
   // SEQUENCE NUMBERS
