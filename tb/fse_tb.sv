@@ -2661,6 +2661,7 @@ module fse_tb;
       longint start;
 
       cycle_limit = 150_000;
+      play_case("reset");
       write_register(LENGTH_ADDRESS, 3);
 
       // reset ending inside a codeword
