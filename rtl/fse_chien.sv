@@ -2,7 +2,7 @@
 module fse_chien
   import fse_gf_pkg::*;
 #(
-  parameter int CHIEN_LANES = 17
+  parameter int CHIEN_LANES = 16
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
