@@ -183,7 +183,7 @@ bytes written in read-write registers. Address bits 1 and 0 are ignored.
 Registers marked core in the map below live in the core domain. The port reads them by a request to the core. The request
 is served as soon as the resource is free, and the port counts 128 ``axi_clk`` cycles from the request. When the count
 expires, or when ``rst_n`` is seen low while the request is out, the read completes with SLVERR and zero data. A response
-that the core gives after that is discarded.
+that the core gives after that is discarded. A wide read that ends with SLVERR leaves the wide-value latch as it was.
 
 Register map
 ------------
@@ -493,8 +493,9 @@ Resets
 
 ``rst_n`` resets the core domain. It must stay low for at least 8 core cycles. While it is low, records are ignored, outcomes
 are not given, and AXI accesses whose action lies in the core (core reads and writes to ``CLEAR``) are held off without
-``AWREADY``, ``WREADY`` or ``ARREADY``. Accesses to AXI-domain registers go on. A core read that is out when ``rst_n`` falls
-completes with SLVERR. After ``rst_n`` ends, the intake ignores records up to and including the first end mark, and counts none of them as
+``AWREADY``, ``WREADY`` or ``ARREADY``. Accesses to AXI-domain registers go on, and reads are still taken while a write to ``CLEAR`` waits. A core read
+that is out when ``rst_n`` falls, or that is accepted in the cycle in which it falls, completes with SLVERR. A write to
+``CLEAR`` accepted in that cycle is kept, and its walk runs after the reset. After ``rst_n`` ends, the intake ignores records up to and including the first end mark, and counts none of them as
 dropped. That codeword
 is a fragment. It gets no outcome and no sequence number and increments ``LOST_CODEWORDS``.
 

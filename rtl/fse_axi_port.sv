@@ -55,13 +55,10 @@ module fse_axi_port (
 
     if (address[15:5] == 11'h000) begin
       case (address[4:2])
-        3'd0:    kind = LOCAL_READ_ONLY;
-        3'd1:    kind = LOCAL_READ_WRITE;
-        3'd2:    kind = LOCAL_READ_WRITE;
-        3'd3:    kind = LOCAL_CLEAR;
-        3'd4:    kind = LOCAL_READ_ONLY;
-        3'd5:    kind = LOCAL_READ_WRITE;
-        default: kind = UNMAPPED;
+        3'd0, 3'd4:       kind = LOCAL_READ_ONLY;
+        3'd1, 3'd2, 3'd5: kind = LOCAL_READ_WRITE;
+        3'd3:             kind = LOCAL_CLEAR;
+        default:          kind = UNMAPPED;
       endcase
     end else if (address[15:6] == 10'h001) begin
       if (address[5:2] <= 4'd9) begin
@@ -153,7 +150,7 @@ module fse_axi_port (
   assign read_held = (read_kind == CORE_WORD || is_wide(read_kind)) && !read_from_latch && !rst_n;
 
   assign take_write = state == IDLE && s_axi_awvalid && s_axi_wvalid && !write_held;
-  assign take_read = state == IDLE && s_axi_arvalid && !read_held && !take_write;
+  assign take_read = state == IDLE && s_axi_arvalid && !read_held;
 
   // ACCESS REGISTERS
   // Taken with the decision. The manager holds address and data until the handshake one cycle later.
@@ -204,9 +201,9 @@ module fse_axi_port (
   );
 
   // CORE REQUEST
-  // The tag returns to 0 while rst_n is low, because the core's copy of it is reset then too. A response
-  // counts only when its toggle has moved since the last cycle and it carries the tag of the request that is
-  // out, so answers to timed-out or dropped requests fall away.
+  // The tag is held at 0 while rst_n is low, so a read taken in the cycle that rst_n falls is never seen by the
+  // core and ends with SLVERR in the wait state. A response counts only when its toggle has moved since the last
+  // cycle and it carries the tag of the request that is out, so answers to timed-out or dropped requests fall away.
   logic       issue;
   logic [6:0] timeout_count;
   logic       response_toggle_seen;
@@ -214,8 +211,7 @@ module fse_axi_port (
   logic       timeout;
   logic       latch_load;
 
-  assign issue = state == READ_ACCEPT && !access_from_latch && (access_kind == CORE_WORD || is_wide(access_kind))
-                 && rst_n;
+  assign issue = state == READ_ACCEPT && !access_from_latch && (access_kind == CORE_WORD || is_wide(access_kind));
 
   always_ff @(posedge axi_clk) begin
     if (!s_axi_aresetn || !rst_n) begin
@@ -320,10 +316,9 @@ module fse_axi_port (
           s_axi_bvalid <= 1'b1;
 
           case (access_kind)
-            UNMAPPED:         s_axi_bresp <= DECERR;
-            LOCAL_READ_WRITE: s_axi_bresp <= OKAY;
-            LOCAL_CLEAR:      s_axi_bresp <= OKAY;
-            default:          s_axi_bresp <= SLVERR;
+            UNMAPPED:                      s_axi_bresp <= DECERR;
+            LOCAL_READ_WRITE, LOCAL_CLEAR: s_axi_bresp <= OKAY;
+            default:                       s_axi_bresp <= SLVERR;
           endcase
 
           state <= WRITE_RESPONSE;
@@ -351,12 +346,9 @@ module fse_axi_port (
             end else if (is_local(access_kind)) begin
               s_axi_rresp <= OKAY;
               s_axi_rdata <= register_data;
-            end else if (access_from_latch) begin
+            end else begin
               s_axi_rresp <= OKAY;
               s_axi_rdata <= latch_word;
-            end else begin
-              s_axi_rresp <= SLVERR;
-              s_axi_rdata <= '0;
             end
           end
         end

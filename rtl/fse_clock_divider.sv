@@ -9,8 +9,8 @@ module fse_clock_divider (
   logic enable;
 
   // ENABLE FLOP
-  // Neither reset touches this flop, so that axi_clk keeps running through both. The flop only ever
-  // drops a pass when aclk_sync is high, so two gate passes never come in consecutive core cycles.
+  // The flop has no reset, so that axi_clk runs on through both resets. aclk_sync can only clear the enable,
+  // and the enable is never high in two consecutive core cycles.
   always_ff @(posedge clk) begin
     enable <= !aclk_sync && !enable;
   end

@@ -93,7 +93,10 @@ module fse_registers (
   end
 
   // READ MULTIPLEXER
+  // Indices 6 and 7 are not mapped, and the port answers them without this data.
   always_comb begin
+    read_data = '0;
+
     case (register_index)
       ID_INDEX:              read_data = IDENTIFIER;
       CONTROL_INDEX:         read_data = {31'b0, cfg_capture_hold};
@@ -101,7 +104,6 @@ module fse_registers (
       CLEAR_INDEX:           read_data = {27'b0, clear_pending};
       STATUS_INDEX:          read_data = {31'b0, core_in_reset};
       SCRATCH_INDEX:         read_data = scratch;
-      default:               read_data = '0;
     endcase
   end
 
