@@ -70,3 +70,14 @@ $(XPROP)/xprop.pass: $(XPROP)/keys/xprop.key
 
 .PHONY: xprop
 xprop: $(XPROP)/xprop.pass
+
+# UNIT MAP
+# Registers coloured by unit over the macros, from a placed or routed database.
+MAP_STAGE ?= place
+
+$(BUILD)/reports/$(MAP_STAGE)_units.png: $(BUILD)/$(MAP_STAGE).odb scripts/unit_map.tcl scripts/unit_map.py
+	MAP_DATABASE=$< MAP_OUTPUT=$(BUILD)/reports/$(MAP_STAGE)_units.map $(OPENROAD) scripts/unit_map.tcl
+	python3 scripts/unit_map.py $(BUILD)/reports/$(MAP_STAGE)_units.map $@ 800
+
+.PHONY: unit-map
+unit-map: $(BUILD)/reports/$(MAP_STAGE)_units.png
