@@ -450,7 +450,8 @@ A clear request stays set in ``CLEAR`` until the core reports the clear done. A 
 every word of the memory (128 cycles for the per-index counts, all six memories together, 128 for the histogram and 256 for
 the interval memory). During the walk the walked memory is not updated: records are not counted in the per-index counts,
 outcomes do not update the histogram, and interval ends are not written. A read of a memory under a walk returns zero. An
-interval clear also sets ``INTERVAL_STATUS`` and ``INTERVAL_POSITION`` and the running counts to zero. A counter clear sets
+interval clear also sets ``INTERVAL_STATUS`` and ``INTERVAL_POSITION`` and the running counts to zero, and outcomes during
+its walk are not counted. A counter clear sets
 the eight counters to zero in one cycle. A walk cut by ``rst_n`` starts again from the first word after ``rst_n`` ends. A
 write of 1 to a bit that is already set has no effect.
 
@@ -491,7 +492,9 @@ Requests that meet
 Resets
 ------
 
-``rst_n`` resets the core domain. It must stay low for at least 8 core cycles. While it is low, records are ignored, outcomes
+``rst_n`` resets the core domain. It must stay low for at least 8 core cycles. Records and an end mark given in the
+last cycle before ``rst_n`` falls are discarded with the pipeline. Increments of earlier records still reach the per-index
+counts. While it is low, records are ignored, outcomes
 are not given, and AXI accesses whose action lies in the core (core reads and writes to ``CLEAR``) are held off without
 ``AWREADY``, ``WREADY`` or ``ARREADY``. Accesses to AXI-domain registers go on, and reads are still taken while a write to ``CLEAR`` waits. A core read
 that is out when ``rst_n`` falls, or that is accepted in the cycle in which it falls, completes with SLVERR. A write to
