@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something. WNS, TNS and hold are at the slow corner (hold at the fast corner
+once the tree is built), with the flow's own timing unless the row says sign-off. Area is the standard-cell
+area. A dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - first synthesis, P = 17
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51,259
+     - 7,038
+     - synth_first.rst
+   * - placement, no repair
+     - placement
+     - -345.8
+     - -40,290.5
+     - 34.3
+     - -
+     - -
+     - 52,871
+     - -
+     - place_setup_repair.rst
+   * - placement with setup repair
+     - placement
+     - -77.1
+     - -704.4
+     - 26.2
+     - -
+     - -
+     - -
+     - -
+     - place_setup_repair.rst
+   * - placement, intake registered, P = 16
+     - placement
+     - +1.1
+     - 0.0
+     - 32.0
+     - -
+     - -
+     - 53,246
+     - -
+     - place_setup_repair.rst
