@@ -1779,6 +1779,37 @@ module fse_tb;
       return schedule_codeword(word, next_start());
     endfunction
 
+    // Per-index counts have no reset value, so the first increment after power-up is judged against the count read
+    // before it. A core reset then returns the region pointer to 0.
+    task power_up_counts();
+      logic [31:0] power_up [2];
+      logic [31:0] incremented;
+      logic [15:0] address [2];
+      codeword word;
+
+      address[0] = COUNT_A_ADDRESS + 16'(4 * 300);
+      address[1] = COUNT_B_ADDRESS + 16'(4 * 530);
+      for (int slot = 0; slot < 2; slot++)
+        read_okay(address[slot], power_up[slot], "count at power-up");
+
+      word = new();
+      word.length = 40;
+      add_record(word, 0, 0, 300, 1);
+      add_record(word, 1, 0, 530, 1);
+      void'(schedule_codeword(word, next_start()));
+      wait_quiet();
+      for (int slot = 0; slot < 2; slot++) begin
+        read_okay(address[slot], incremented, "count after its first increment");
+        if (incremented !== ((power_up[slot] == 32'hFFFF_FFFF) ? power_up[slot] : power_up[slot] + 1))
+          fail($sformatf("count at %h read %h at power-up and %h after one increment", address[slot], power_up[slot],
+                         incremented));
+      end
+
+      core_reset(8);
+      void'(schedule_empty(40));
+      wait_quiet();
+    endtask
+
     // RUN START
     task start_run();
       rst_n = 0;
@@ -1807,6 +1838,7 @@ module fse_tb;
       void'(schedule_empty(40));
       wait_quiet();
       expect_read(COUNTER_ADDRESS + 4 * COUNTER_LOST, 1, OKAY, "fragment after power-up reset");
+      power_up_counts();
 
       clear(CLEAR_ALL, "clear after power-up");
 
@@ -2068,7 +2100,7 @@ module fse_tb;
       phase_stop = 1;
       while (phase_running)
         @(negedge clk);
-      check_everything(1, "random", (seed % 2 == 0) ? 2 : 1);
+      check_everything((seed % 2 == 0) ? 4 : 1, "random", (seed % 2 == 0) ? 2 : 1);
     endtask
 
     // COLLISIONS AND REGISTER PORT
@@ -2559,6 +2591,73 @@ module fse_tb;
       return word;
     endfunction
 
+    // Region 13 is left the only free region under the hold bit, below a pointer at 14, so the search has to wrap
+    // round to it.
+    task wrapped_search();
+      int indices[$];
+      int errors[$];
+      int shift;
+
+      wait_quiet();
+      shift = (14 - region_pointer + REGIONS) % REGIONS;
+      for (int k = 0; k < shift; k++)
+        void'(schedule_failing(random_range(16, 40), 42));
+      wait_quiet();
+      if (region_pointer != 14)
+        fail("bench: region pointer not moved to 14");
+      clear(CLEAR_DIRECTORY, "capture clear before the wrapped search");
+
+      write_register(CONTROL_ADDRESS, 1);
+      for (int k = 0; k < REGIONS - 1; k++)
+        void'(schedule_failing(random_range(16, 40), 42));
+      patterns::uncorrectable_pattern(random_range(4, 15), indices, errors);
+      void'(schedule_pattern(indices, errors, 42, "corrected codeword in region 13", CORRECTED, indices.size()));
+      wait_quiet();
+      if (region_state[13] != FREE || region_pointer != 14)
+        fail("bench: region 13 should be the only free region, below the pointer");
+      check_directory("regions kept but region 13");
+
+      void'(schedule_failing(random_range(16, 40), 42));
+      wait_quiet();
+      if (region_state[13] != KEPT || region_pointer != 14)
+        fail("bench: the wrapped search should have taken region 13");
+      check_directory("search wrapped round to region 13");
+      check_capture("search wrapped round to region 13");
+      write_register(CONTROL_ADDRESS, 0);
+    endtask
+
+    // directory of each open region
+    task open_directory();
+      int indices[$];
+      int errors[$];
+      codeword word;
+      longint start;
+      longint finish;
+      int region;
+
+      for (int k = 0; k < REGIONS; k++) begin
+        patterns::uncorrectable_pattern(13, indices, errors);
+        word = new();
+        word.length = 84;
+        word.frame_starts = 1;
+        foreach (indices[m])
+          add_record(word, m % 2, m / 2, indices[m], errors[m]);
+        start = next_start();
+        finish = schedule_codeword(word, start);
+        wait_until(start + 16);
+        region = current_region;
+        if (region < 0 || region_state[region] != OPEN)
+          fail("bench: codeword without an open region");
+        expect_read(DIRECTORY_ADDRESS + 16'(8 * region), directory_value(region) & 32'hFFFF_FFFF, OKAY,
+                    "directory of an open region");
+        expect_read(DIRECTORY_ADDRESS + 16'(8 * region) + 16'h4, directory_value(region) >> 32, OKAY,
+                    "directory sequence of an open region");
+        if (cycle > finish - 4)
+          fail("bench: open region read after its end mark");
+      end
+      wait_quiet();
+    endtask
+
     task run_capture();
       codeword word;
       int indices[$];
@@ -2642,6 +2741,9 @@ module fse_tb;
       wait_quiet();
       check_directory("capture clear with an open region");
       check_capture("capture clear with an open region");
+
+      wrapped_search();
+      open_directory();
       check_counters("capture");
     endtask
 
@@ -2653,6 +2755,7 @@ module fse_tb;
     endtask
 
     task run_reset_core();
+      codeword word;
       int indices[$];
       int errors[$];
       logic [31:0] data;
@@ -2742,6 +2845,25 @@ module fse_tb;
       wait_clear_done(CLEAR_HISTOGRAM, 3000, "histogram clear cut by a core reset");
       clear_end(CLEAR_HISTOGRAM);
       check_histogram("histogram clear cut by a core reset");
+
+      // reset inside partial capture words
+      word = new();
+      word.length = 42;
+      word.frame_starts = 6;
+      patterns::uncorrectable_pattern(6, indices, errors);
+      for (int k = 0; k < 6; k++)
+        add_record(word, (k < 4) ? 0 : 1, (k < 4) ? k : k - 4, indices[k], errors[k]);
+      void'(schedule_empty(40));
+      start = next_start();
+      void'(schedule_codeword(word, start));
+      void'(schedule_failing(40, 42));
+      wait_until(start + 12);
+      if (word_fill[0].size() != 1 || word_fill[1].size() != 2)
+        fail("bench: capture words should be partly filled at the reset");
+      core_reset(10);
+      wait_quiet();
+      check_directory("first codeword after a reset inside partial capture words");
+      check_capture("first codeword after a reset inside partial capture words");
 
       // clear written during reset
       write_register(LENGTH_ADDRESS, 1);
@@ -3043,7 +3165,7 @@ module fse_tb;
       void'(schedule_empty(40));
       void'(schedule_failing(40, 40));
       wait_quiet();
-      check_everything(8, "reset_min");
+      check_everything(8, "reset_min", 4);
     endtask
 
     task phase_changes();
