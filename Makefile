@@ -65,7 +65,46 @@ endef
 $(eval $(call openroad_stage,floorplan,floorplan,$(BUILD)/synth.v,))
 $(eval $(call openroad_stage,pdn,pdn,$(BUILD)/floorplan.odb,))
 $(eval $(call openroad_stage,gpl,global_place,$(BUILD)/pdn.odb,$(FUNC_SDC)))
-$(eval $(call openroad_stage,place,place,$(BUILD)/global_place.odb,$(FUNC_SDC)))
+$(eval $(call openroad_stage,place,place,$(BUILD)/global_place.odb,$(FUNC_SDC) flow/repair.tcl))
+$(eval $(call openroad_stage,cts,cts,$(BUILD)/place.odb,$(FUNC_SDC) flow/repair.tcl))
+$(eval $(call openroad_stage,hold,hold,$(BUILD)/cts.odb,$(FUNC_SDC)))
+$(eval $(call openroad_stage,grt,global_route,$(BUILD)/hold.odb,$(FUNC_SDC) flow/repair.tcl))
+$(eval $(call openroad_stage,route,detail_route,$(BUILD)/global_route.odb,))
+$(eval $(call openroad_stage,final,final,$(BUILD)/detail_route.odb,$(FUNC_SDC)))
+
+# GDS
+# The kit's cell layouts are streamed into the final DEF with the platform's layer map. The memories have
+# no layout and stay empty cells.
+KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+MACROS := $(if $(wildcard design.json),$(call design_key,macros))
+STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+STREAM_GDS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT := klayout -zz
+
+$(BUILD)/keys/gds.key: $(BUILD)/final.odb FORCE
+	$(call update_key,flow/stream.py flow/layout_picture.py $(BUILD)/final.def,$(MACROS))
+
+$(BUILD)/final.gds: $(BUILD)/keys/gds.key
+	set -o pipefail; $(TIME) $(KLAYOUT) -r flow/stream.py -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd design=$(TOP) \
+	  -rd def_file=$(BUILD)/final.def -rd lef_files='$(STREAM_LEFS)' -rd gds_files='$(STREAM_GDS)' \
+	  -rd allow_empty='fake(ram|regfile).*' -rd out_file=$@ 2>&1 | tee $(BUILD)/logs/stream.log
+	$(KLAYOUT) -r flow/layout_picture.py -rd gds_file=$@ -rd layer_properties=$(KIT)/KLayout/asap7.lyp \
+	  -rd width=1600 -rd height=1000 -rd out_file=$(BUILD)/reports/layout.png
+
+.PHONY: gds
+gds: $(BUILD)/final.gds
+
+# SIGN-OFF
+# Every check runs, and the target fails at the end if any of them failed. The clock checks read the
+# parasitics of the sign-off run.
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 8 || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-vt || status=1; \
+	exit $$status
 
 # CHECKS
 .PHONY: check-floorplan early clean
@@ -77,3 +116,18 @@ early: $(BUILD)/global_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# Function checks on the RTL, the flow through global placement, the early constraint check on the placed
+# database and the floorplan and scan targets. Each signoff run gets its own folder, since a run empties it.
+CI_SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci
+ci:
+	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_FUNCTION) --out build/ci/function -j $(SIGNOFF_JOBS)
+	$(MAKE) gpl
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global_place.odb --out build/ci/early -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan

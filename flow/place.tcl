@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/repair.tcl
 
 # The kit Liberty has timing groups on some output pins, which the timer ignores.
 suppress_message STA 1212
@@ -21,6 +22,10 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_setup 10
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -37,19 +42,6 @@ report_worst_slack -max -digits 1 > $timing
 report_tns -max -digits 1 >> $timing
 report_worst_slack -min -digits 1 >> $timing
 report_checks -path_delay max -group_path_count 1 -format end -digits 1 >> $timing
-
-set cells 0
-array set vt_cells {L 0 R 0 SL 0}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
-    incr vt_cells($vt)
-    incr cells
-  }
-}
-set report [open $timing a]
-foreach vt {L R SL} {
-  puts $report [format "cells %-3s %6d (%.1f%%)" $vt $vt_cells($vt) [expr {100.0 * $vt_cells($vt) / $cells}]]
-}
-close $report
+report_flavours $timing
 
 write_db $build_dir/place.odb

@@ -31,8 +31,25 @@ foreach vt {L R SL} {
 }
 set slow_corner_libs [concat $slow_libs(L) $slow_libs(R) $slow_libs(SL) $macro_libs]
 
-# The platform bars the xp/x1p sizes to ease routing. DFFHQx4 has no scan twin and SLVT is kept for repair.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *_ASAP7_75t_SL}
+# Fast corner (FF, 0.77 V, 0 C), for hold
+set fast_corner_libs {}
+foreach vt {L R SL} {
+  lappend fast_corner_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+set fast_corner_libs [concat $fast_corner_libs $macro_libs]
+
+# The platform bars the xp/x1p sizes to ease routing. DFFHQx4 has no scan twin. SLVT is kept for timing
+# repair, where its XOR2 and XNOR2 stay barred, because the kit update removes them.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_barred_cells {XOR2x*_ASAP7_75t_SL XNOR2x*_ASAP7_75t_SL}
+set dont_use_cells [concat $barred_cells $slvt_cells]
+set slvt_limit_pct 25.0
 
 # SYNTHESIS
 set chien_module fse_decoder
@@ -80,7 +97,12 @@ set scan_enable_port scan_en
 set scan_in_ports scan_in
 set scan_out_ports scan_out
 
+# CLOCK TREE
+set clock_buffer_vt L
+set trunk_layers {M6 M7}
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+set route_threads 8

@@ -46,6 +46,11 @@ foreach name {min_routing_layer max_routing_layer min_clock_routing_layer horizo
     fail "settings: $name [set $name] is above $plan_signal_top"
   }
 }
+foreach layer $trunk_layers {
+  if {[level $layer] > [level $plan_signal_top]} {
+    fail "settings: clock trunk layer $layer is above $plan_signal_top"
+  }
+}
 if {[level $pdn_pin_layer] > [level $plan_supply_top]} {
   fail "settings: supply pins on $pdn_pin_layer, above $plan_supply_top"
 }

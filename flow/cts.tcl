@@ -1,0 +1,249 @@
+source flow/settings.tcl
+source flow/repair.tcl
+
+# The kit Liberty has timing groups on some output pins, which the timer ignores.
+suppress_message STA 1212
+read_db $build_dir/place.odb
+
+# The tree and setup repair are timed at the slow corner alone, and hold at the fast corner in a session of
+# its own. With both corners in one session, the divided clock's latency up to its gate is taken from the
+# other corner, which reads as about 100 ps of false skew on every path into the AXI registers.
+foreach lib $slow_corner_libs {
+  read_liberty $lib
+}
+read_sdc constraints/fse_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $trunk_layers -]
+set_wire_rc -clock -layers $trunk_layers
+
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_buffer_vt]
+
+proc add_buffer {master name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# MACRO CLOCK PINS
+# The memories come off the clock before the tree is built and join the register tree after it, because the
+# builder would otherwise give them a tree of their own, clocked well ahead of the registers.
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+
+# CLOCK GATE
+set gate_pin ""
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pin $iterm
+  }
+}
+if {[llength $gate_pin] != 1} {
+  error "expected one clock gate on clk, found [llength $gate_pin]"
+}
+set gate [$gate_pin getInst]
+set gated_net [[$gate findITerm GCLK] getNet]
+lassign [center $gate] gate_x gate_y
+
+# REGISTER MASS
+set registers {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $gate} continue
+  lappend registers $iterm
+  lassign [center $inst] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set root_x [expr {$sum_x / [llength $registers]}]
+set root_y [expr {$sum_y / [llength $registers]}]
+
+# TRUNK
+# From the port at the northeast corner the trunk runs west along the north side to the clock gate's column,
+# where the tap to the gate leaves it, then down to the centre of the register mass.
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set entry_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core [$block getCoreArea]
+set north_y [expr {[ord::dbu_to_microns [$core yMax]] - 6.0}]
+set corners [list [list $entry_x $north_y] [list $gate_x $north_y] [list $root_x $root_y]]
+
+set trunk_buffer_distance 45.0
+set points [list [lindex $corners 0]]
+set tap_index 0
+foreach {from to} {0 1 1 2} {
+  lassign [lindex $corners $from] x1 y1
+  lassign [lindex $corners $to] x2 y2
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set steps [expr {max(1, int(ceil($length / $trunk_buffer_distance)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    lappend points [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+  }
+  if {$from == 0} {
+    set tap_index [expr {[llength $points] - 1}]
+  }
+}
+
+set input $clock_net
+set trunk {}
+for {set index 0} {$index < [llength $points]} {incr index} {
+  set last [expr {$index == [llength $points] - 1}]
+  set output [odb::dbNet_create $block [expr {$last ? "clk_root" : "clk_trunk_$index"}]]
+  $output setSigType CLOCK
+  lassign [lindex $points $index] x y
+  lappend trunk [add_buffer $buffer_master clk_trunk_$index $input $output $x $y]
+  if {$index == $tap_index} {
+    set tap_net $output
+  }
+  set input $output
+}
+set root_net $input
+foreach iterm $registers {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+
+# GATE TAP
+set gate_net [odb::dbNet_create $block clk_gate]
+$gate_net setSigType CLOCK
+set tap [add_buffer $buffer_master clk_tap $tap_net $gate_net $gate_x [expr {$gate_y - 1.0}]]
+$gate_pin disconnect
+$gate_pin connect $gate_net
+
+detailed_placement
+foreach inst [concat $trunk $tap] {
+  $inst setPlacementStatus FIRM
+}
+
+# TREES
+# The tree builder starts at the end of the trunk and behind the clock gate. It leaves the trunk alone.
+set tree_buffers {}
+foreach size {4 8 12f} {
+  lappend tree_buffers BUFx${size}_ASAP7_75t_$clock_buffer_vt
+}
+clock_tree_synthesis -clk_nets [list [$root_net getName] [$gated_net getName]] \
+  -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_$clock_buffer_vt \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -dont_use_dummy_load -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# DIVIDED CLOCK BALANCE
+# The builder does not balance the gated branch against the core tree. Delay buffers ahead of the clock gate
+# bring the divided clock's registers to the mean of the core registers.
+set ::clock_tree_built 1
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$clock_buffer_vt]
+for {set count 0} {$count < 8} {incr count} {
+  set lag [expr {[mean_clock_arrival clk] - [mean_clock_arrival axi_clk]}]
+  puts [format "clock balance: axi_clk leads clk by %.1f ps after %d buffers" $lag $count]
+  if {$lag < 8.0} break
+  set input [[$gate findITerm CLK] getNet]
+  set output [odb::dbNet_create $block clk_gate_delay_$count]
+  $output setSigType CLOCK
+  $gate_pin disconnect
+  $gate_pin connect $output
+  add_buffer $delay_master clk_gate_delay_$count $input $output $gate_x [expr {$gate_y - 2.0}]
+  estimate_parasitics -placement
+}
+
+# MACRO CLOCKS
+# Each memory gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf
+# buffer of the core tree, so that it is clocked with the registers around it.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set clocks [get_property [get_pins [$inst getName]/Y] clocks]
+  if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne "clk"} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $scan_flop_master && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend leaf_buffers $inst
+      break
+    }
+  }
+}
+set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_buffer_vt]
+set macro_pins {}
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+dict for {macro pins} $macro_pins {
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest ""
+  set best 1e9
+  foreach leaf $leaf_buffers {
+    lassign [center $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set output [odb::dbNet_create $block [$macro getName]_clk]
+  $output setSigType CLOCK
+  foreach iterm $pins {
+    $iterm connect $output
+  }
+  set offset [expr {[$macro getOrient] eq "MY" ? 1.5 : -1.5}]
+  add_buffer $macro_master [$macro getName]_clock_buffer [[$nearest findITerm A] getNet] $output \
+    [expr {$pin_x + $offset}] $pin_y
+}
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# The scan enable is freed again, so that shift paths get hold repair.
+read_sdc constraints/fse_func.sdc
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1 > $report_dir/cts_skew.txt
+report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.txt
+set latency [open $report_dir/cts_latency.txt w]
+foreach clock {clk axi_clk} {
+  puts $latency [format "%-8s mean %.1f ps" $clock [mean_clock_arrival $clock]]
+}
+close $latency
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/cts_setup_before_repair.txt
+
+# SETUP REPAIR
+repair_setup 10
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+  > $report_dir/cts_setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.txt
+report_cts -out_file $report_dir/cts_tree.txt
+set timing $report_dir/cts_timing.txt
+report_worst_slack -max -digits 1 > $timing
+report_tns -max -digits 1 >> $timing
+report_flavours $timing
+
+write_db $build_dir/cts.odb
