@@ -99,8 +99,8 @@ Structure
      -
 
 Codeword information (N, frame starts, sequence number) waits beside the decoder in a four-entry FIFO, so outcomes leave in
-order at a fixed latency. The values in the table are those planned at P = 17. The measured ones are in section Latency and
-throughput.
+order at a fixed latency. The latencies in the table are those planned at P = 17. The built decoder takes 16 cycles in the syndrome units, 1 to
+combine, 31 in the solver and 37 in the Chien search at P = 16, and the intake 2.
 
 Chien parallelism
 ~~~~~~~~~~~~~~~~~
@@ -111,8 +111,9 @@ P sets the size of the Chien array, about 650 cells a step. It is chosen within 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The end-mark-to-outcome latency limit is 116 cycles. The measured latency and throughput of the sustained workload run are
-in the README's table of targets.
+The end-mark-to-outcome latency is 87 cycles at P = 16, against the limit of 116, and it is the same for every codeword.
+The sustained workload run keeps up with end marks 42 and 43 cycles apart, every codeword above t, at 42.5 cycles per
+codeword.
 
 Memories
 --------
@@ -243,9 +244,16 @@ After sign-off the kit release bans every xp33 cell in all three Vts and the SLV
 capacitance 10% on M1 to M4 and 6% on M5 to M7, in placement RC and in extraction. A script generates the updated kit from
 the installed one. The ECO works on the frozen routed database, swaps every banned instance, repairs timing with at most 5%
 of the other standard-cell instances changed, and reroutes incrementally. SLVT stays at or below 25% of cells in both
-databases.
+databases. The flow already bars every xp size, as the platform does, and it keeps the SLVT XOR2 and XNOR2 cells out of
+timing repair, so the original database should hold no banned instance and the ECO has mainly the added capacitance to
+absorb.
 
 Size
 ----
 
-The first synthesis count, the chosen P and the outline are recorded in runs/ and copied here at RTL freeze.
+The first complete synthesis gave 51,259 cells at P = 17, and 50,854 at P = 16 on the same sources. A step of P is worth
+about 300 cells, half the planned 650, and every value from 16 to 24 lies above 50,000, so P = 16 is the value nearest the
+planned count. A Chien pass then takes 34 cycles.
+
+The current netlist has 51,584 cells (5,878 flip-flops) and 7,049 um2 of cell area. With 4,762 um2 of macros at 46% starting
+utilization the core is 202.6 by 126.6 um, and the die with its 1.08 um margin 204.8 by 128.8 um (26,372 um2).
