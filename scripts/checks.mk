@@ -81,3 +81,14 @@ $(BUILD)/reports/$(MAP_STAGE)_units.png: $(BUILD)/$(MAP_STAGE).odb scripts/unit_
 
 .PHONY: unit-map
 unit-map: $(BUILD)/reports/$(MAP_STAGE)_units.png
+
+# SCAN FLUSH
+# Any netlist of the block can be given. The final one is written with the final database.
+SCAN := $(BUILD)/scan
+SCAN_NETLIST ?= $(BUILD)/final.v
+
+.PHONY: scan-flush
+scan-flush: $(if $(filter $(BUILD)/final.v,$(SCAN_NETLIST)),$(BUILD)/final.odb)
+	@mkdir -p $(SCAN)
+	set -o pipefail; scripts/scan_flush --out $(SCAN) --lengths $(BUILD)/reports/scan_chains.txt $(SCAN_NETLIST) \
+	  | tee $(SCAN)/scan_flush.log
