@@ -88,7 +88,7 @@ set core [$block getCoreArea]
 set north_y [expr {[ord::dbu_to_microns [$core yMax]] - 6.0}]
 set corners [list [list $entry_x $north_y] [list $gate_x $north_y] [list $root_x $root_y]]
 
-set trunk_buffer_distance 45.0
+set trunk_buffer_distance 90.0
 set points [list [lindex $corners 0]]
 set tap_index 0
 foreach {from to} {0 1 1 2} {
@@ -145,15 +145,18 @@ foreach size {4 8 12f} {
 clock_tree_synthesis -clk_nets [list [$root_net getName] [$gated_net getName]] \
   -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_$clock_buffer_vt \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_$clock_buffer_vt \
   -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # DIVIDED CLOCK BALANCE
 # The builder does not balance the gated branch against the core tree. Delay buffers ahead of the clock gate
-# bring the divided clock's registers to the mean of the core registers.
+# bring the divided clock's registers to the mean of the core registers. The builder moves the gate to the
+# centre of its registers, so the buffers go beside it and the tap drives the long wire.
 set ::clock_tree_built 1
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$clock_buffer_vt]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_buffer_vt]
+lassign [center $gate] gate_x gate_y
 for {set count 0} {$count < 8} {incr count} {
   set lag [expr {[mean_clock_arrival clk] - [mean_clock_arrival axi_clk]}]
   puts [format "clock balance: axi_clk leads clk by %.1f ps after %d buffers" $lag $count]
@@ -163,7 +166,7 @@ for {set count 0} {$count < 8} {incr count} {
   $output setSigType CLOCK
   $gate_pin disconnect
   $gate_pin connect $output
-  add_buffer $delay_master clk_gate_delay_$count $input $output $gate_x [expr {$gate_y - 2.0}]
+  add_buffer $delay_master clk_gate_delay_$count $input $output $gate_x [expr {$gate_y + 1.0}]
   estimate_parasitics -placement
 }
 
@@ -184,7 +187,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_buffer_vt]
+set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_buffer_vt]
 set macro_pins {}
 foreach iterm $macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm

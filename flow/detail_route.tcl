@@ -2,12 +2,16 @@ source flow/settings.tcl
 
 read_db $build_dir/global_route.odb
 set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $trunk_layers -]
 
 # FILL AND DECAP
-# Decap cells carry M1 shapes, so they go in before detailed routing, which then routes around them.
+# Decap cells carry M1 shapes, so they go in before detailed routing, which then routes around them. Each
+# gap is filled in the threshold flavour of its neighbours, so all three flavours are offered.
 set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${cell}_ASAP7_75t_L
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose
@@ -16,7 +20,6 @@ global_connect
 # DETAILED ROUTE
 set_thread_count $route_threads
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter 64 -verbose 1
 
 # CHECKS

@@ -12,8 +12,10 @@ foreach lib $slow_corner_libs {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 set physical_cells {}
-foreach master {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend physical_cells ${master}_ASAP7_75t_L
+foreach flavour {L R SL} {
+  foreach master {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend physical_cells ${master}_ASAP7_75t_$flavour
+  }
 }
 write_verilog -remove_cells $physical_cells $build_dir/final.v
 
