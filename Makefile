@@ -101,9 +101,11 @@ gds: $(BUILD)/final.gds
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 8 || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-vt || status=1; \
+	$(MAKE) scan-flush || status=1; \
+	$(MAKE) xprop || status=1; \
 	exit $$status
 
 # CHECKS

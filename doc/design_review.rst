@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A
-second reading of the plan against the requirements added cases S1 to S3. Each row gives the failing case, the fix that the
+Findings R1 to R11 are those of the design review of the plan, which read the requirements and the plan before design
+work. A second reading of the plan against the requirements added cases S1 to S3. Each row gives the failing case, the fix that the
 specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::

@@ -92,3 +92,12 @@ scan-flush: $(if $(filter $(BUILD)/final.v,$(SCAN_NETLIST)),$(BUILD)/final.odb)
 	@mkdir -p $(SCAN)
 	set -o pipefail; scripts/scan_flush --out $(SCAN) --lengths $(BUILD)/reports/scan_chains.txt $(SCAN_NETLIST) \
 	  | tee $(SCAN)/scan_flush.log
+
+# BANNED CELLS
+# Instances of cells that the updated kit removed, in any netlist of the block (the final one by default).
+BANNED_NETLIST ?= $(BUILD)/final.v
+
+.PHONY: count-banned
+count-banned: $(KIT_UPDATE)/kit_update.log $(if $(filter $(BUILD)/final.v,$(BANNED_NETLIST)),$(BUILD)/final.odb)
+	@mkdir -p $(CHECKS)
+	set -o pipefail; scripts/count_banned --kit-log $< $(BANNED_NETLIST) | tee $(CHECKS)/banned.log
