@@ -83,25 +83,34 @@ STREAM_GDS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_2201
 KLAYOUT := klayout -zz
 
 $(BUILD)/keys/gds.key: $(BUILD)/final.odb FORCE
-	$(call update_key,flow/stream.py flow/layout_picture.py $(BUILD)/final.def,$(MACROS))
+	$(call update_key,flow/stream.py $(BUILD)/final.def,$(MACROS))
 
 $(BUILD)/final.gds: $(BUILD)/keys/gds.key
 	set -o pipefail; $(TIME) $(KLAYOUT) -r flow/stream.py -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd design=$(TOP) \
 	  -rd def_file=$(BUILD)/final.def -rd lef_files='$(STREAM_LEFS)' -rd gds_files='$(STREAM_GDS)' \
 	  -rd allow_empty='fake(ram|regfile).*' -rd out_file=$@ 2>&1 | tee $(BUILD)/logs/stream.log
-	$(KLAYOUT) -r flow/layout_picture.py -rd gds_file=$@ -rd layer_properties=$(KIT)/KLayout/asap7.lyp \
-	  -rd width=1600 -rd height=1000 -rd out_file=$(BUILD)/reports/layout.png
 
 .PHONY: gds
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds $(BUILD)/reports/layout.png
+
+# Layout picture: M3, M4, M6 and M7 with the cell outlines, since the M2 rails and the M8 and M9 straps cover the
+# rest.
+PICTURE_LAYERS := 30/0 40/0 60/0 70/0 235/5
+
+$(BUILD)/keys/picture.key: $(BUILD)/final.gds FORCE
+	$(call update_key,flow/layout_picture.py $(BUILD)/final.gds,$(PICTURE_LAYERS))
+
+$(BUILD)/reports/layout.png: $(BUILD)/keys/picture.key
+	$(KLAYOUT) -r flow/layout_picture.py -rd gds_file=$(BUILD)/final.gds -rd layer_properties=$(KIT)/KLayout/asap7.lyp \
+	  -rd width=1600 -rd height=1000 -rd layers='$(PICTURE_LAYERS)' -rd out_file=$@
 
 # SIGN-OFF
-# Every check runs, and the target fails at the end if any of them failed. The clock checks read the
-# parasitics of the sign-off run.
+# Every check runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv. The clock checks read the parasitics of the sign-off run.
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-vt || status=1; \
 	$(MAKE) scan-flush || status=1; \

@@ -112,7 +112,7 @@ for {set index 0} {$index < [llength $points]} {incr index} {
   set output [odb::dbNet_create $block [expr {$last ? "clk_root" : "clk_trunk_$index"}]]
   $output setSigType CLOCK
   lassign [lindex $points $index] x y
-  lappend trunk [add_buffer $buffer_master clk_trunk_$index $input $output $x $y]
+  lappend trunk [add_buffer $buffer_master clk_trunk_buf_$index $input $output $x $y]
   if {$index == $tap_index} {
     set tap_net $output
   }
@@ -127,7 +127,7 @@ foreach iterm $registers {
 # GATE TAP
 set gate_net [odb::dbNet_create $block clk_gate]
 $gate_net setSigType CLOCK
-set tap [add_buffer $buffer_master clk_tap $tap_net $gate_net $gate_x [expr {$gate_y - 1.0}]]
+set tap [add_buffer $buffer_master clk_tap_buf $tap_net $gate_net $gate_x [expr {$gate_y - 1.0}]]
 $gate_pin disconnect
 $gate_pin connect $gate_net
 
@@ -166,7 +166,7 @@ for {set count 0} {$count < 8} {incr count} {
   $output setSigType CLOCK
   $gate_pin disconnect
   $gate_pin connect $output
-  add_buffer $delay_master clk_gate_delay_$count $input $output $gate_x [expr {$gate_y + 1.0}]
+  add_buffer $delay_master clk_gate_delay_buf_$count $input $output $gate_x [expr {$gate_y + 1.0}]
   estimate_parasitics -placement
 }
 
@@ -212,7 +212,7 @@ dict for {macro pins} $macro_pins {
     $iterm connect $output
   }
   set offset [expr {[$macro getOrient] eq "MY" ? 1.5 : -1.5}]
-  add_buffer $macro_master [$macro getName]_clock_buffer [[$nearest findITerm A] getNet] $output \
+  add_buffer $macro_master [$macro getName]_clock_buf [[$nearest findITerm A] getNet] $output \
     [expr {$pin_x + $offset}] $pin_y
 }
 detailed_placement

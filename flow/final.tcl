@@ -7,6 +7,18 @@ foreach lib $slow_corner_libs {
   read_liberty $lib
 }
 
+# NAME CLASHES
+# A Verilog netlist cannot hold a cell and a net of one name, so the netlist written below would not read.
+set clashes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[ord::get_db_block] findNet [$inst getName]] ne "NULL"} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] instances share their name with a net: [lrange $clashes 0 9]"
+}
+
 # HAND-OFF VIEWS
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $build_dir/final.odb
