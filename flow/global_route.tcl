@@ -3,7 +3,7 @@ source flow/repair.tcl
 
 # The kit Liberty has timing groups on some output pins, which the timer ignores.
 suppress_message STA 1212
-read_db $build_dir/hold.odb
+read_db $build_dir/hold_shift.odb
 foreach lib $slow_corner_libs {
   read_liberty $lib
 }
@@ -26,8 +26,10 @@ report_tns -max -digits 1 >> $report_dir/global_route_before_repair.txt
 
 # SETUP REPAIR
 # Repair works on the global routes at the slow corner. Buffer removal is left out, so that the hold buffers
-# stay. Each round ends with legalization and an incremental route of the nets that it touched.
-repair_design
+# stay. Each round ends with legalization and an incremental route of the nets that it touched. Slew and
+# capacitance keep a 15% margin: the updated kit's wire capacitance took the worst data pin of the first routed
+# run from 315 to 343 ps against the 320 ps limit.
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,0 +1,41 @@
+source flow/settings.tcl
+
+# Hold in the shift mode, at the fast corner. The functional hold stage cannot see the shift mode's port
+# timing: there every input is timed against the mean arrival of clk, while the registers of the AXI port sit
+# on the divided clock's tree, about 27 ps later at the fast corner. The shift constraints are read as
+# sign-off reads them, with the test enable held high.
+suppress_message STA 1212
+read_db $build_dir/hold.odb
+foreach lib $fast_corner_libs {
+  read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/fse_shift.sdc
+set_dont_use $dont_use_cells
+
+# The input ports' hold paths lost up to 16 ps between placement estimates and extraction in the first routed
+# run (+7.1 ps estimated, -9.3 ps at sign-off, s_axi_wdata to the AXI port's data registers). The flow asks
+# those ports for 20 ps more than the mode does, by an earlier minimum arrival; sign-off keeps the mode's own.
+set outside [at_mean_arrival clk]
+set inputs [get_ports -filter "direction == input" {scan_in* rec_* rst_n aclk_sync s_axi_*}]
+set_input_delay {*}$outside -min -20 $inputs
+
+# HOLD REPAIR
+estimate_parasitics -placement
+report_worst_slack -min -digits 1 > $report_dir/hold_shift_before_repair.txt
+report_tns -min -digits 1 >> $report_dir/hold_shift_before_repair.txt
+repair_timing -hold -hold_margin 10 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/hold_shift_paths.txt
+set timing $report_dir/hold_shift_timing.txt
+report_worst_slack -min -digits 1 > $timing
+report_tns -min -digits 1 >> $timing
+
+write_db $build_dir/hold_shift.odb
