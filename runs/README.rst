@@ -58,3 +58,33 @@ area. A dash is a figure that the stage does not give.
      - 53,246
      - -
      - place_setup_repair.rst
+   * - first clock tree, previous machine (928c86e)
+     - detailed route
+     - +4.8 (global route)
+     - -
+     - +9.9 (FF, placement RC)
+     - 0
+     - 0
+     - -
+     - -
+     - cts_first_tree.rst
+   * - first full sign-off run (bd23c0d)
+     - GDS, sign-off
+     - +15.2 (sign-off)
+     - 0.0
+     - -9.3 (shift, FF, sign-off)
+     - 0
+     - 0
+     - 55,119
+     - 7,916
+     - signoff_first.rst
+   * - updated kit on the first routed database (bd23c0d)
+     - timing only
+     - +1.9 (sign-off)
+     - 0.0
+     - -9.6 (shift, FF, sign-off)
+     - -
+     - -
+     - 55,119
+     - -
+     - updated_kit_first.rst
