@@ -116,6 +116,8 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) check-vt || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xprop || status=1; \
+	$(MAKE) count-banned || status=1; \
+	$(MAKE) check-bad-inputs || status=1; \
 	exit $$status
 
 # CHECKS

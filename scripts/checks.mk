@@ -101,3 +101,10 @@ BANNED_NETLIST ?= $(BUILD)/final.v
 count-banned: $(KIT_UPDATE)/kit_update.log $(if $(filter $(BUILD)/final.v,$(BANNED_NETLIST)),$(BUILD)/final.odb)
 	@mkdir -p $(CHECKS)
 	set -o pipefail; scripts/count_banned --kit-log $< $(BANNED_NETLIST) | tee $(CHECKS)/banned.log
+
+# BAD INPUTS
+# Each own check must fail on an input made bad for it. The clock case reads the sign-off parasitics.
+.PHONY: check-bad-inputs
+check-bad-inputs: $(BUILD)/final.odb $(BUILD)/global_place.odb $(KIT_UPDATE)/kit_update.log
+	set -o pipefail; BUILD=$(BUILD) SPEF_DIR=$(SPEF_DIR) KIT_LOG=$(KIT_UPDATE)/kit_update.log \
+	  scripts/check_bad_inputs | tee $(BUILD)/bad_inputs.log

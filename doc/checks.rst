@@ -1,0 +1,55 @@
+Own checks
+==========
+
+The sign-off command judges the block. The checks below measure the targets of the specification that it
+does not measure, and run from ``make signoff`` after it. Each is run on a bad input by
+``make check-bad-inputs`` (``scripts/check_bad_inputs``), which fails unless every one of them fails there.
+
+``fse`` is one flat level with no hardened block inside, so no flat timing across a hierarchy is needed, and
+none is run. The sign-off command's own timing is the block's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - Check
+     - What it measures
+     - Command
+     - Bad input
+   * - Clock tree
+     - Insertion delay of every register clock pin against 350 ps (``clk``) and 420 ps (``axi_clk``), skew of
+       each clock and of both together against 80 ps, and the slew of every pin of the tree against 60 ps, at
+       the slow, typical and fast corners, one corner a session, on the sign-off run's parasitics. Shift mode
+       is held to the slew limit alone. A net of the tree without parasitics fails.
+     - ``make check-clocks``
+     - The core tree's root buffer swapped to BUFx2 (``tests/cases/bad/clocks_root.tcl``)
+   * - Threshold flavours
+     - SLVT share of the standard cells, fill and taps left out, against 25%; any cell of another library
+       fails.
+     - ``make check-vt``
+     - Every RVT cell swapped to SLVT (``tests/cases/bad/vt_slvt.tcl``)
+   * - Floorplan and scan targets
+     - Flow settings and the placed database against the plan: utilization and the 1.6:1 outline, macro
+       slots, orientations, channels and their soft blockages, pin sides and layers, supply layers, routing
+       layers, 16 scan chains and scan flops only.
+     - ``make check-floorplan``
+     - One memory turned to S (``tests/cases/bad/floorplan_orient.tcl``)
+   * - Scan flush
+     - Traces the 16 chains of the final netlist from ``scan_out`` back to ``scan_in`` and shifts a pattern
+       through every chain in Icarus with the kit's cell models; the chains invert on ASAP7.
+     - ``make scan-flush``
+     - One scan input tied to zero (``tests/cases/bad/scan_break.py``)
+   * - Four-state reset
+     - A short Icarus simulation of the RTL with four-state flops: no control output is unknown in the 400
+       core cycles after both resets.
+     - ``make xprop``
+     - No reset pulse (``+core_reset_cycles=0 +axi_reset_cycles=0``)
+   * - Banned cells
+     - Instances of the cells that the updated kit removes, in the final netlist.
+     - ``make count-banned``
+     - A netlist with one removed cell (``tests/cases/banned/with_banned.v``)
+
+The clock check holds every pin of the tree to 60 ps at every corner, which is stricter than the sign-off
+command's clock-slew item. The updated kit's timing is run by
+``signoff run signoff/fse_eco.toml -D database=build/fse/final --only corners,parasitics,slack,clocks,electrical``
+and recorded in ``runs/``.
