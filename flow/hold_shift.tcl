@@ -2,8 +2,7 @@ source flow/settings.tcl
 
 # Hold in the shift mode, at the fast corner. The functional hold stage cannot see the shift mode's port
 # timing: there every input is timed against the mean arrival of clk, while the registers of the AXI port sit
-# on the divided clock's tree, about 27 ps later at the fast corner. The shift constraints are read as
-# sign-off reads them, with the test enable held high.
+# on the divided clock's tree, about 27 ps later at the fast corner.
 suppress_message STA 1212
 read_db $build_dir/hold.odb
 foreach lib $fast_corner_libs {
@@ -14,9 +13,15 @@ set ::clock_tree_built 1
 read_sdc constraints/fse_shift.sdc
 set_dont_use $dont_use_cells
 
-# The input ports' hold paths lost up to 16 ps between placement estimates and extraction in the first routed
-# run (+7.1 ps estimated, -9.3 ps at sign-off, s_axi_wdata to the AXI port's data registers). The flow asks
-# those ports for 20 ps more than the mode does, by an earlier minimum arrival; sign-off keeps the mode's own.
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so with the mode's case
+# analysis the divided clock's registers would be untimed here, while sign-off times them through the gate.
+# The enable is freed, which times the functional and the scan paths together on clk, a superset of the mode.
+unset_case_analysis [get_ports $scan_enable_port]
+
+# The first routed run missed hold at sign-off on these input paths by up to 9.3 ps (s_axi_wdata to the AXI
+# port's data registers). The flow asks the input ports for 20 ps more than the mode does, by an earlier
+# minimum arrival, as margin for the step from placement estimates to extraction; sign-off keeps the mode's
+# own arrival.
 set outside [at_mean_arrival clk]
 set inputs [get_ports -filter "direction == input" {scan_in* rec_* rst_n aclk_sync s_axi_*}]
 set_input_delay {*}$outside -min -20 $inputs
