@@ -54,7 +54,8 @@ block. Both resets are synchronous and active low.
      - out
      - 16
      - ``clk``
-     - Scan chain outputs, low in functional mode
+     - Scan chain outputs. Tied low in the RTL. After scan insertion each carries the last flop of its chain, so
+       in functional mode its value is unspecified and carries no function.
 
 The divider sets its enable from the value of ``aclk_sync`` sampled at each core edge. When ``aclk_sync`` is sampled high at
 core edge k, edge k+1 is blocked and edge k+2 is an ``axi_clk`` rising edge. Without ``aclk_sync`` the divider runs freely at

@@ -34,6 +34,13 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# The AXI4-Lite port decodes word addresses: address bits 1 and 0 are ignored (interface specification, AXI4-Lite
+# port).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "address bits 1 and 0 are ignored, since every register and memory word is 32 bits at a word address"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -866,8 +866,8 @@ module fse_tb;
       if (expected_outcomes.size() > 0 && cycle - longint'(expected_outcomes[0].end_cycle) > LATENCY_LIMIT)
         fail($sformatf("no outcome for seq %0d within %0d cycles of its end mark", expected_outcomes[0].sequence_number, LATENCY_LIMIT));
 
-      if (scan_out !== 16'h0000)
-        fail($sformatf("scan_out %h in functional mode", scan_out));
+      // scan_out is not checked: after scan insertion it carries the last flop of each chain, which the interface
+      // specification leaves unspecified in functional mode.
     end
 
     axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp,
