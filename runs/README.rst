@@ -88,3 +88,33 @@ area. A dash is a figure that the stage does not give.
      - 55,119
      - -
      - updated_kit_first.rst
+   * - second full sign-off run (9ce3596)
+     - GDS, sign-off
+     - +14.8 (sign-off)
+     - 0.0
+     - -3.2 (shift, FF, sign-off)
+     - 0
+     - 0
+     - 55,221
+     - 7,925
+     - signoff_second.rst
+   * - updated kit on the second routed database (9ce3596)
+     - timing only
+     - +2.0 (sign-off)
+     - 0.0
+     - -3.1 (shift, FF, sign-off)
+     - -
+     - -
+     - 55,221
+     - -
+     - updated_kit_second.rst
+   * - third full sign-off run (a2c3371, checked at 5e73542)
+     - GDS, sign-off
+     - +17.9 (sign-off)
+     - 0.0
+     - +1.1 (FF, sign-off)
+     - 0
+     - 0
+     - 55,465
+     - 7,942
+     - signoff_third.rst

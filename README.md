@@ -6,32 +6,47 @@ would (GF(2^10), t = 15, an inversionless Berlekamp-Massey solver and a Chien se
 outcome on the east edge and keeps per-index, per-codeword, interval and failed-codeword statistics that software reads over
 AXI4-Lite. It is one flat block on ASAP7 at 830.08 MHz, about 51,000 cells and ten SRAM macros.
 
-![Placed fse, registers coloured by unit](runs/place_units.png)
+![Routed fse, M3, M4, M6 and M7](runs/route_layout.png)
 
-*Placed database, registers coloured by unit (blue syndrome units, red solver, orange Chien search, green count logic,
-cyan capture, yellow AXI port), SRAMs in dark grey, other cells in light grey.*
+*Routed database of the third sign-off run: M3, M4, M6 and M7 with the cell outlines; the memories are the dark
+blocks. `runs/final_units.png` shows its registers coloured by unit, `runs/place_units.png` the placed design.*
 
-The design is **not signed off**. The RTL, the testbench, the flow through placement and the function checks pass. The clock
-tree, routing, GDS and the full sign-off run are in progress, and each open item is listed in `signoff/pending`.
+The design is **not signed off**. The full flow runs from `make` to a routed database and GDS, and the sign-off command
+ran in full on it (third sign-off run, `runs/signoff_third.rst`): 27 checks pass and one fails, the static IR drop
+(6.25% against 2.5%), which stands in `signoff/pending`. Every own check passes on that database and fails on its bad
+input (`doc/checks.rst`).
+
+**RTL freeze**: the RTL is frozen at commit 0539acf, the last commit that changed the design's sources or its bench. The
+sign-off runs after it called for no RTL change. With the frozen RTL (51,584 cells, 7,049 um2 of cells, 4,762 um2 of
+macros) 46% starting utilization at 1.6:1 gives a core of 202.608 x 126.630 um and a die of 204.768 x 128.790 um
+(26,372 um2).
 
 ## Targets and results
 
+Figures marked (est.) rest on the memories' typical-only timing views or abstract power and are estimates.
+
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Throughput, sustained workload | 42.5 cycles per codeword | 42.5 | signoff bench, `test=workload` | 0889adc |
-| Outcome latency | 116 cycles | 87 | signoff bench, `test=workload` | 0889adc |
-| Bench runs | all pass | 10 of 10 | signoff bench | 0889adc |
-| Line and branch coverage | 90% | pass | signoff coverage | 6687628 |
-| Mutants caught | 26 of 30, 14 of 20 control | pass, 3 survivors listed | signoff mutants | 6687628 |
-| Cells at first synthesis (P = 16) | about 50,000 | 51,584 | `make synth` | 0889adc |
-| SLVT share | 25% of cells | 0% after placement | `make check-vt` on place.odb | 0889adc |
-| Placed setup slack, slow corner | about -60 ps or better | +1.1 ps | `make place` | 0889adc |
-| Placed hold slack, slow corner | 0 | +32.0 ps | `make place` | 0889adc |
-| Core outline at 46% | 1.6:1 | 202.6 x 126.6 um | `make floorplan` | 0889adc |
-| Setup and hold, both modes and corners, extracted | 0 | not yet run | `make signoff` | |
-| Skew, insertion (`clk`, `axi_clk`) | 80 ps, 350 ps, 420 ps | not yet run | `make check-clocks` | |
-| Static IR drop per rail | 2.5% | not yet run | `make signoff` | |
-| DRC, LVS | clean | not yet run | `make signoff` | |
+| Throughput, sustained workload | 42.5 cycles per codeword | 42.5 | third sign-off run, bench `test=workload` | 5e73542 |
+| Outcome latency | 116 cycles | 87 | third sign-off run, bench `test=workload` | 5e73542 |
+| Bench runs, RTL and both netlists | all pass | 13 of 13, gatesim 20 of 20 | third sign-off run | 5e73542 |
+| Line and branch coverage | 90% | 98.4%, 100% | third sign-off run | 5e73542 |
+| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | third sign-off run | 5e73542 |
+| Cells at synthesis (P = 16) | about 50,000, at most 1.5 times | 51,584 (49,958 logic) | third sign-off run, size | 5e73542 |
+| Setup slack, slow corner, extracted | 0 | +17.9 ps (est.) | third sign-off run | 5e73542 |
+| Hold slack, both modes, every corner | 0 | +1.1 ps (est.) | third sign-off run | 5e73542 |
+| Clock insertion, `clk` / `axi_clk`, slow corner | 350 ps / 420 ps | 291.7 ps max / 272.9 ps mean | `make check-clocks`, third run | 5e73542 |
+| Skew, every corner | 80 ps | 37.1 ps | `make check-clocks`, third run | 5e73542 |
+| Clock-pin slew, every corner | 60 ps | 54.6 ps | `make check-clocks`, third run | 5e73542 |
+| SLVT share | 25% of cells | 0% | `make check-vt`, third run | 5e73542 |
+| Scan flush, 16 chains | all shift | 16 of 16 | `make scan-flush`, third run | 5e73542 |
+| Control outputs after reset | none unknown | none | `make xprop` | 5e73542 |
+| DRC, LVS, routing | clean | clean (0 violations) | third sign-off run | 5e73542 |
+| Static IR drop per rail | 2.5% | 6.25% VDD, 5.99% VSS (est.), **open** | third sign-off run | 5e73542 |
+| Power, typical corner, workload | (none) | 84.9 mW, 69.1 mW of it memories (est.) | third sign-off run | 5e73542 |
+| Updated kit: setup, hold, slew, banned cells | 0, 0, limits, none | +4.1 ps, +2.2 ps, pass, 0 | `signoff_r10c` run, `make count-banned` | 5e73542 |
+| Utilization at routing | (none) | 50.0% | third sign-off run | 5e73542 |
+| Core and die outline at 46% | 1.6:1 | 202.608 x 126.630 um core, 204.768 x 128.790 um die | `make floorplan` | 5e73542 |
 
 The figures of the physical runs and their records are in `runs/`.
 
@@ -62,7 +77,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, which is read in place.
 |---|---|
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), the flow through global placement, the early constraint check on the placed database and the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid, placement and timing repair, with a database after each stage |
-| `make signoff` | the whole flow to GDS and the full sign-off run with the own checks |
+| `make gds` | the whole flow to the routed database, GDS and layout picture |
+| `make signoff` | the whole flow to GDS, the full sign-off run, then the own checks (clocks, Vt, scan flush, four-state reset, banned cells, bad inputs) |
 | `make updated-kit` | the updated kit, generated from the installed one into `build/kit_update/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
