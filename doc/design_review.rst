@@ -61,7 +61,8 @@ specification now carries, and the bench run or flow run that covers it. Bench r
      - serious
      - The gate is fed from a trunk tap ahead of the core tree, and its tree is balanced to within 20 ps of the ``clk``
        sinks.
-     - Own insertion and skew measurement of both clocks on the first routed database, recorded in runs/
+     - ``make check-clocks`` on the routed database at every corner: ``axi_clk`` mean insertion 272.9 ps against 264.9 ps
+       for ``clk``, skew of both clocks 37.1 ps at the slow corner (third sign-off run in runs/)
    * - R8
      - Fifteen errors plus one record with a zero pattern give N = 16 while the syndromes describe 15 errors, so the
        codeword is called miscorrected.
@@ -80,7 +81,8 @@ specification now carries, and the bench run or flow run that covers it. Bench r
      - minor
      - The first routed database is timed on the generated updated kit, and the original closes with the margins that this
        shows.
-     - Updated-kit timing of the first routed database, recorded in runs/
+     - Updated-kit timing of the first, second and third routed databases (runs/): setup fell by about 13 ps at the slow
+       corner, insertion rose by about 3 ps and clock-pin slew by 3 ps; the flow keeps 15% slew margin since
    * - R11
      - The cell estimate read as 46k logic cells plus 5k flip-flops, leaving no room to raise P.
      - minor
