@@ -78,3 +78,9 @@ max = 42.5
 [[goal]]
 figure = "bench_outcome_latency_cycles"
 max = 116
+
+# Outline fixed at RTL freeze: 46% starting utilization at 1.6:1, die 204.768 x 128.790 um
+[[goal]]
+figure = "die_area_um2"
+min = 26372.0
+max = 26372.2
