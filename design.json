@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_min",
-      "+test=clear"
+      "+test=clear",
+      "+test=preload +preload=carry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -789,8 +789,9 @@ module fse_tb;
       counter_event(COUNTER_MISSED);
 
     bin = (outcome.errors > 127) ? 127 : int'(outcome.errors);
-    histogram_high[bin] = histogram_high[bin] + 1;
-    if (!window_histogram)
+    if (histogram_high[bin] != '1)
+      histogram_high[bin] = histogram_high[bin] + 1;
+    if (!window_histogram && histogram_low[bin] != '1)
       histogram_low[bin] = histogram_low[bin] + 1;
     item.at = cycle;
     item.kind = 1;
@@ -811,6 +812,65 @@ module fse_tb;
       end else begin
         release_region(region);
       end
+    end
+  endfunction
+
+  // MEMORY PRELOAD
+  // With +preload=NAME the memory models load tests/cases/NAME.MACRO.hex, the same file for every instance of a
+  // macro, and the model starts from the same words.
+  string preload_name = "";
+  bit preloaded = 0;
+  logic [127:0] preload_words [256];
+  logic [127:0] preload_check [256];
+
+  // Each file is read over a zero fill and over an all-ones fill, so a word that the file leaves out shows as a
+  // difference.
+  function automatic void read_preload(input string macro, input int words, input int width);
+    string file;
+
+    file = {"tests/cases/", preload_name, ".", macro, ".hex"};
+    for (int k = 0; k < 256; k++) begin
+      preload_words[k] = '0;
+      preload_check[k] = '1;
+    end
+    $readmemh(file, preload_words, 0, words - 1);
+    $readmemh(file, preload_check, 0, words - 1);
+    for (int k = 0; k < words; k++)
+      if (preload_words[k] !== preload_check[k] || (preload_words[k] >> width) != 0)
+        fail($sformatf("bench: %s does not give word %0d of a %0d-bit %s", file, k, width, macro));
+  endfunction
+
+  function automatic void load_preload();
+    if (!$value$plusargs("preload=%s", preload_name))
+      return;
+    preloaded = 1;
+
+    read_preload("fakeregfile_128x64", 128, 64);
+    for (int slot = 0; slot < 2; slot++)
+      for (int index = 0; index < 512; index++) begin
+        count_low[slot][index] = preload_words[(index % 256) / 2][32 * (index % 2) +: 32];
+        count_high[slot][index] = count_low[slot][index];
+      end
+    read_preload("fakeregfile_64x64", 64, 64);
+    for (int slot = 0; slot < 2; slot++)
+      for (int index = 512; index < CODE_LENGTH; index++) begin
+        count_low[slot][index] = preload_words[(index - 512) / 2][32 * (index % 2) +: 32];
+        count_high[slot][index] = count_low[slot][index];
+      end
+
+    read_preload("fakeram7_128x64", 128, 64);
+    for (int bin = 0; bin < 128; bin++) begin
+      histogram_low[bin] = preload_words[bin][63:0];
+      histogram_high[bin] = histogram_low[bin];
+    end
+
+    read_preload("fakeram_256x128", 256, 128);
+    for (int entry = 0; entry < 256; entry++) begin
+      for (int k = 0; k < 4; k++) begin
+        interval_low[entry][k] = preload_words[entry][32 * k +: 32];
+        interval_high[entry][k] = interval_low[entry][k];
+      end
+      interval_known[entry] = 1;
     end
   endfunction
 
@@ -1779,18 +1839,27 @@ module fse_tb;
       return schedule_codeword(word, next_start());
     endfunction
 
-    // Per-index counts have no reset value, so the first increment after power-up is judged against the count read
-    // before it. A core reset then returns the region pointer to 0.
+    // Per-index counts and histogram bins have no reset value, so the first increment after power-up is judged
+    // against the value read before it. A core reset then returns the region pointer to 0.
     task power_up_counts();
       logic [31:0] power_up [2];
       logic [31:0] incremented;
       logic [15:0] address [2];
+      logic [127:0] bin_value;
+      logic [63:0] bin_power_up;
+      logic [63:0] bin_expected;
       codeword word;
 
       address[0] = COUNT_A_ADDRESS + 16'(4 * 300);
       address[1] = COUNT_B_ADDRESS + 16'(4 * 530);
       for (int slot = 0; slot < 2; slot++)
         read_okay(address[slot], power_up[slot], "count at power-up");
+
+      // Bin 2 takes the codeword below while its start value is in the latch. Only a start value with bits set
+      // in the high half (all ones, or random) tests the latch and the high-half read path here.
+      read_wide(HISTOGRAM_ADDRESS + 16'(8 * 2), 2, bin_value, "histogram bin at power-up");
+      bin_power_up = bin_value[63:0];
+      expect_read(HISTOGRAM_ADDRESS + 16'(8 * 2), bin_power_up[31:0], OKAY, "histogram low half at power-up, again");
 
       word = new();
       word.length = 40;
@@ -1804,6 +1873,14 @@ module fse_tb;
           fail($sformatf("count at %h read %h at power-up and %h after one increment", address[slot], power_up[slot],
                          incremented));
       end
+
+      expect_read(HISTOGRAM_ADDRESS + 16'(8 * 2) + 16'h4, bin_power_up[63:32], OKAY,
+                  "histogram high half at power-up, from the latch across its first update");
+      read_wide(HISTOGRAM_ADDRESS + 16'(8 * 2), 2, bin_value, "histogram bin after its first update");
+      bin_expected = (bin_power_up == '1) ? bin_power_up : bin_power_up + 64'd1;
+      if (bin_value[63:0] !== bin_expected)
+        fail($sformatf("HISTOGRAM[2] read %h at power-up and %h after one codeword, expected %h", bin_power_up,
+                       bin_value[63:0], bin_expected));
 
       core_reset(8);
       void'(schedule_empty(40));
@@ -1825,6 +1902,8 @@ module fse_tb;
       s_axi_rready = 0;
       scan_en = 0;
       scan_in = 0;
+
+      // The memory models take a preload at the 16th clock edge, inside this reset.
       wait_cycles(24);
       rst_n = 1;
       axi_next_edge();
@@ -1840,7 +1919,9 @@ module fse_tb;
       expect_read(COUNTER_ADDRESS + 4 * COUNTER_LOST, 1, OKAY, "fragment after power-up reset");
       power_up_counts();
 
-      clear(CLEAR_ALL, "clear after power-up");
+      // A preload stays until its run has read it.
+      if (!preloaded)
+        clear(CLEAR_ALL, "clear after power-up");
 
       void'(schedule_empty(40));
       wait_quiet();
@@ -2658,6 +2739,126 @@ module fse_tb;
       wait_quiet();
     endtask
 
+    // every word whose content the model knows, kept or not
+    task check_capture_memories(input string what, input int words_needed = 0);
+      int words;
+
+      // Counted ahead of the reads, because Verilator 5.046 compared a count kept inside the read loop as zero
+      words = 0;
+      for (int slot = 0; slot < 2; slot++)
+        for (int address = 0; address < 256; address++)
+          words += capture_known[slot][address];
+      if (words < words_needed)
+        fail($sformatf("bench: %s: %0d capture words known, %0d needed", what, words, words_needed));
+
+      for (int slot = 0; slot < 2; slot++)
+        for (int address = 0; address < 256; address++)
+          if (capture_known[slot][address])
+            check_capture_word(slot, address, what);
+      $display("note: %s: %0d capture words read back", what, words);
+    endtask
+
+    // Capture memories have no reset value and no clear walk, so every word is first written with 48 records a slot
+    // in each of the 16 regions. Later reads then compare every word, whatever the start state was, and a write to a
+    // wrong word shows as a word that lost its older data.
+    task capture_fill();
+      int indices[$];
+      int errors[$];
+      codeword word;
+
+      if (control_hold)
+        fail("bench: capture fill needs the hold bit clear");
+      for (int k = 0; k < REGIONS; k++) begin
+        patterns::uncorrectable_pattern(2 * REGION_RECORDS, indices, errors);
+        word = new();
+        word.length = REGION_RECORDS;
+        word.frame_starts = random_range(0, 15);
+        foreach (indices[m])
+          add_record(word, m % 2, m / 2, indices[m], errors[m]);
+        void'(schedule_codeword(word, next_start()));
+      end
+      wait_quiet();
+      check_directory("capture fill");
+    endtask
+
+    // Record counts a slot: partial words, one slot empty, truncation at 48 and corrected codewords that free their
+    // region. Odd codewords end with a record on each slot in the end-mark cycle.
+    task capture_patterns();
+      int records [2][16];
+      int indices[$];
+      int errors[$];
+      int places[$];
+      codeword word;
+      int length;
+
+      records[0] = '{1, 2, 3, 4, 5, 0, 47, 48, 49, 60, 13, 31, 22, 8, 6, 7};
+      records[1] = '{0, 5, 4, 3, 2, 1, 49, 48, 47, 17, 60, 14, 9, 30, 7, 11};
+      for (int k = 0; k < 16; k++) begin
+        length = (records[0][k] > records[1][k]) ? records[0][k] : records[1][k];
+        length = (length + 2 > 40) ? length + 2 : 40;
+        places = {};
+        for (int offset = 0; offset < length; offset++)
+          for (int slot = 0; slot < 2; slot++)
+            if ((k % 2 == 0) ? offset < records[slot][k] : offset >= length - records[slot][k])
+              places.push_back(2 * offset + slot);
+        patterns::uncorrectable_pattern(places.size(), indices, errors);
+        word = new();
+        word.length = length;
+        word.frame_starts = random_range(0, 15);
+        foreach (places[m])
+          add_record(word, places[m] % 2, places[m] / 2, indices[m], errors[m]);
+        void'(schedule_codeword(word, next_start()));
+      end
+      wait_quiet();
+      check_counters("capture patterns");
+      check_directory("capture patterns");
+      check_capture_memories("capture patterns", 2 * 256);
+    endtask
+
+    // The low half of word 1 of the next region is read, twenty records on one slot rewrite the word with another
+    // high half, and the high half must still come from the latch.
+    task capture_half_latch();
+      int indices[$];
+      int errors[$];
+      codeword word;
+      logic [63:0] old_value;
+      logic [63:0] new_value;
+      logic [15:0] base;
+      int region;
+      int address;
+
+      for (int slot = 0; slot < 2; slot++) begin
+        wait_quiet();
+        region = region_pointer;
+        address = 16 * region + 1;
+        base = ((slot == 0) ? CAPTURE_A_ADDRESS : CAPTURE_B_ADDRESS) + 16'(8 * address);
+        old_value = capture_memory[slot][address];
+        if (control_hold || region_state[region] == OPEN || !capture_known[slot][address] || old_value[63:32] == 0)
+          fail("bench: capture half latch needs a known word of a region that is not open, and no hold");
+
+        do begin
+          patterns::uncorrectable_pattern(20, indices, errors);
+          new_value = {2'b00, 2'd3, 10'(indices[5]), 10'(errors[5]), 10'(indices[4]), 10'(errors[4]), 10'(indices[3]),
+                       10'(errors[3])};
+        end while (new_value[63:32] == old_value[63:32]);
+
+        expect_read(base, old_value[31:0], OKAY, "capture low half before its word is rewritten");
+        word = new();
+        word.length = 40;
+        word.frame_starts = 9;
+        foreach (indices[m])
+          add_record(word, slot, m, indices[m], errors[m]);
+        void'(schedule_codeword(word, next_start()));
+        wait_quiet();
+        if (capture_memory[slot][address] !== new_value)
+          fail("bench: capture word not rewritten as planned");
+
+        expect_read(base + 16'h4, old_value[63:32], OKAY,
+                    "capture high half from the latch after its word was rewritten");
+        check_capture_word(slot, address, "capture word read again after its rewrite");
+      end
+    endtask
+
     task run_capture();
       codeword word;
       int indices[$];
@@ -2666,6 +2867,9 @@ module fse_tb;
       longint finish;
 
       cycle_limit = 150_000;
+      capture_fill();
+      capture_patterns();
+      capture_half_latch();
       play_case("capture");
       clear(CLEAR_DIRECTORY | CLEAR_COUNTERS, "capture clear before the burst");
 
@@ -2745,6 +2949,155 @@ module fse_tb;
       wrapped_search();
       open_directory();
       check_counters("capture");
+      check_capture_memories("capture, every known word");
+    endtask
+
+    // PRELOAD
+    // Each value read must set and clear every bit of its field somewhere in the group, so that a read path with a
+    // bit stuck or inverted fails from the preload whatever the start state of the rest.
+    function void every_bit(input logic [31:0] values[$], input string what);
+      logic [31:0] ones;
+      logic [31:0] zeros;
+
+      ones = 0;
+      zeros = 0;
+      foreach (values[k]) begin
+        ones = ones | values[k];
+        zeros = zeros | ~values[k];
+      end
+      if (ones != '1 || zeros != '1)
+        fail($sformatf("bench: preloaded %s leave bits %h never set and %h never clear", what, ~ones, ~zeros));
+    endfunction
+
+    // Every count on both slots, then increments across bit 19 and into saturation. Indices 20 to 23 and 276 to 279
+    // share words 10 and 11 of the 128-word files, 518 and 519 word 3 of the 64-word file. No codeword repeats an
+    // index.
+    task preload_counts();
+      logic [31:0] values[$];
+      string half;
+      bit [31:0] preloaded_counts [2][CODE_LENGTH];
+      int first [2][$];
+      int second [2][$];
+      codeword word;
+
+      check_counts(1, "preloaded counts");
+      for (int slot = 0; slot < 2; slot++)
+        for (int group = 0; group < 6; group++) begin
+          values = {};
+          for (int index = 0; index < CODE_LENGTH; index++)
+            if (index / 256 == group / 2 && index % 2 == group % 2)
+              values.push_back(count_low[slot][index]);
+          half = (group % 2 == 0) ? "low" : "high";
+          every_bit(values, $sformatf("counts of slot %0d, memory %0d, %s half", slot, group / 2, half));
+        end
+
+      if (count_low[0][20] != 32'h0007_FFFF || count_low[0][21] != 32'h000F_FFFF || count_low[0][22] != 32'hFFFF_FFFE ||
+          count_low[0][23] != '1 || count_low[1][276] != 32'h0007_FFFF || count_low[1][279] != '1 ||
+          count_low[0][518] != 32'h0007_FFFF || count_low[1][519] != 32'hFFFF_FFFE)
+        fail("bench: counts not preloaded one below their carries");
+      preloaded_counts = count_low;
+
+      first[0] = '{20, 21, 22, 23, 518, 519};
+      first[1] = '{276, 277, 278, 279};
+      second[0] = '{20, 22};
+      second[1] = '{279, 518, 519};
+      word = new();
+      word.length = 40;
+      for (int slot = 0; slot < 2; slot++)
+        foreach (first[slot][k])
+          add_record(word, slot, k, first[slot][k], random_range(1, 1023));
+      void'(schedule_codeword(word, next_start()));
+      word = new();
+      word.length = 40;
+      for (int slot = 0; slot < 2; slot++)
+        foreach (second[slot][k])
+          add_record(word, slot, k, second[slot][k], random_range(1, 1023));
+      void'(schedule_codeword(word, next_start()));
+      wait_quiet();
+
+      if (count_low[0][20] != 32'h0008_0001 || count_low[0][21] != 32'h0010_0000 || count_low[0][22] != '1 ||
+          count_low[1][518] != 32'h0008_0000 || count_low[1][519] != '1)
+        fail("bench: count model missed a carry");
+      for (int slot = 0; slot < 2; slot++) begin
+        foreach (first[slot][k])
+          check_count(slot, first[slot][k], $sformatf("count incremented from %h", preloaded_counts[slot][first[slot][k]]));
+        foreach (second[slot][k])
+          check_count(slot, second[slot][k], $sformatf("count incremented from %h", preloaded_counts[slot][second[slot][k]]));
+      end
+    endtask
+
+    // The low half is read first and latches the bin, one codeword then carries it, and the high half must still
+    // come from the latch.
+    task carry_bin(input int bin, input logic [63:0] value, input logic [63:0] next_value);
+      int indices[$];
+      int errors[$];
+      logic [15:0] address;
+
+      address = HISTOGRAM_ADDRESS + 16'(8 * bin);
+      if (histogram_low[bin] !== value || histogram_high[bin] !== value)
+        fail($sformatf("bench: HISTOGRAM[%0d] should be preloaded with %h", bin, value));
+      expect_read(address, value[31:0], OKAY, "histogram low half below a carry");
+      patterns::uncorrectable_pattern(bin, indices, errors);
+      void'(schedule_pattern(indices, errors, 40, "histogram carry", CORRECTED, bin));
+      wait_quiet();
+      if (histogram_low[bin] !== next_value)
+        fail($sformatf("bench: HISTOGRAM[%0d] model reads %h after its carry", bin, histogram_low[bin]));
+
+      expect_read(address + 16'h4, value[63:32], OKAY, "histogram high half from the latch across a carry");
+      expect_read(address, next_value[31:0], OKAY, "histogram low half after a carry");
+      expect_read(address + 16'h4, next_value[63:32], OKAY, "histogram high half after a carry");
+    endtask
+
+    task preload_histogram();
+      logic [31:0] halves [2][$];
+
+      check_histogram("preloaded histogram");
+      for (int bin = 0; bin < 128; bin++) begin
+        halves[0].push_back(histogram_low[bin][31:0]);
+        halves[1].push_back(histogram_low[bin][63:32]);
+      end
+      every_bit(halves[0], "histogram low halves");
+      every_bit(halves[1], "histogram high halves");
+
+      carry_bin(13, 64'h0000_0000_FFFF_FFFF, 64'h0000_0001_0000_0000);
+      carry_bin(15, 64'hFFFF_FFFE_FFFF_FFFF, 64'hFFFF_FFFF_0000_0000);
+      carry_bin(14, 64'hFFFF_FFFF_FFFF_FFFE, 64'hFFFF_FFFF_FFFF_FFFF);
+      carry_bin(14, 64'hFFFF_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFF);
+    endtask
+
+    // Entries 0 to 15, then the first interval end, which writes entry 0 only
+    task preload_intervals();
+      logic [31:0] words [4][$];
+
+      for (int entry = 0; entry < 16; entry++) begin
+        check_interval(entry, "preloaded interval entry");
+        for (int k = 0; k < 4; k++)
+          words[k].push_back(interval_low[entry][k]);
+      end
+      for (int k = 0; k < 4; k++)
+        every_bit(words[k], $sformatf("interval words %0d", k));
+
+      write_register(LENGTH_ADDRESS, 1);
+      void'(schedule_failing(20, 40));
+      wait_quiet();
+      if (interval_next != 1)
+        fail("bench: one interval should have ended");
+      check_interval(0, "interval entry written over its preload");
+      check_interval(1, "preloaded interval entry after the one written");
+      write_register(LENGTH_ADDRESS, 0);
+    endtask
+
+    task run_preload();
+      cycle_limit = 150_000;
+      if (!preloaded)
+        fail("bench: +test=preload needs +preload=NAME");
+      preload_counts();
+      preload_histogram();
+      preload_intervals();
+
+      // walks over nonzero words
+      clear(CLEAR_ALL, "clear of the preloaded memories");
+      check_everything(4, "preload, after the clear");
     endtask
 
     // CORE RESET
@@ -3468,6 +3821,7 @@ module fse_tb;
         "reset_axi": run_reset_axi();
         "reset_min": run_reset_min();
         "clear": run_clear();
+        "preload": run_preload();
         default: fail({"unknown test ", test_name});
       endcase
     endtask
@@ -3495,6 +3849,7 @@ module fse_tb;
     for (int entry = 0; entry < 256; entry++)
       interval_known[entry] = 0;
     core_reset_state();
+    load_preload();
 
     rst_n = 0;
     s_axi_aresetn = 0;

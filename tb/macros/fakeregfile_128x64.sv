@@ -13,6 +13,19 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // BENCH PRELOAD
+  // Every instance of this macro loads the same file, because a flattened netlist gives a model no instance path.
+  // The load waits for the 16th clock edge, inside the bench's power-up reset, since the update pipelines have no
+  // reset and can write any word in the first cycles.
+  initial begin
+    string name;
+    if ($value$plusargs("preload=%s", name)) begin
+      repeat (16)
+        @(posedge wclk);
+      $readmemh({"tests/cases/", name, ".fakeregfile_128x64.hex"}, memory);
+    end
+  end
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
