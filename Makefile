@@ -132,6 +132,7 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include scripts/views.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks on the RTL, the flow through global placement, the early constraint check on the placed
