@@ -1,10 +1,14 @@
 include = "signoff/fse.limits.toml"
 design = "design.json"
 
+# The routed database under study: the flow's own by default, a trial grid while the power grid is judged.
+[vars]
+database = "build/fse/final"
+
 [files]
 synth = "build/fse/synth.v"
-odb = "build/fse/final.odb"
-gds = "build/fse/final.gds"
+odb = "$database.odb"
+gds = "$database.gds"
 
 [[mode]]
 name = "func"
