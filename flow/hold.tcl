@@ -19,7 +19,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1 > $report_dir/hold_before_repair.txt
 report_tns -min -digits 1 >> $report_dir/hold_before_repair.txt
-repair_timing -hold -hold_margin 10 -verbose
+# The margin covers the difference between placement estimates and the sign-off extraction, which left 1.1 ps
+# of the flow's 10 ps on the capture memory's write data at the fast corner.
+repair_timing -hold -hold_margin 15 -verbose
 
 detailed_placement
 optimize_mirroring
