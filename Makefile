@@ -105,6 +105,22 @@ $(BUILD)/reports/layout.png: $(BUILD)/keys/picture.key
 	$(KLAYOUT) -r flow/layout_picture.py -rd gds_file=$(BUILD)/final.gds -rd layer_properties=$(KIT)/KLayout/asap7.lyp \
 	  -rd width=1600 -rd height=1000 -rd layers='$(PICTURE_LAYERS)' -rd out_file=$@
 
+# DROP MAPS
+# Pictures of the static drop on each rail from the pin voltages of the sign-off run, over the whole die and over
+# the north-west memory corner.
+SIGNOFF_IR := build/signoff/$(DESIGN)/ir
+DROP_CORNER := 0 64 104 129
+
+.PHONY: drop-maps
+drop-maps:
+	@mkdir -p $(BUILD)/reports
+	for net in VDD VSS; do \
+	  supply=$$([ $$net = VDD ] && echo 0.7 || echo 0); \
+	  python3 scripts/drop_map.py $(SIGNOFF_IR)/$$net.voltage.csv $(BUILD)/reports/drop_$$net.png --supply $$supply --bin 1.0 || exit 1; \
+	  python3 scripts/drop_map.py $(SIGNOFF_IR)/$$net.voltage.csv $(BUILD)/reports/drop_$${net}_corner.png --supply $$supply \
+	    --region $(DROP_CORNER) || exit 1; \
+	done
+
 # SIGN-OFF
 # Every check runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv. The clock checks read the parasitics of the sign-off run.

@@ -233,9 +233,34 @@ mass, west of the die centre, where the tree starts. The ``axi_clk`` gate is fed
 north centre, ahead of the core tree, and its tree is balanced to within 20 ps of the ``clk`` sinks (finding R7). The
 macros' clock pins join the register tree after it is built.
 
-Signals route on M1 to M7. Power uses M1 and M2 rails, straps on M5 to M7, and a mesh on M8 and M9 with the block pins on M9.
-The logic is estimated at 15 to 25 mW at the typical corner, plus 32 mW for the SRAMs (3 mW each, 5 mW for the 256x128,
-estimates). The static drop limit is 2.5% of 0.7 V, 17.5 mV on each rail.
+Power grid
+----------
+
+Signals route on M1 to M7. Power uses the M1 and M2 rails, straps on M5 to M7, and a mesh on M8 and M9 whose M9 straps are
+the block pins. The static drop limit is 2.5% of 0.7 V, 17.5 mV on each rail.
+
+The grid is sized for the memories. The power plan gave 32 mW for them (3 mW each, 5 mW for the 256x128, estimates), but
+the sign-off power run adds each memory's Liberty clock-pin energy at the workload's activity to that figure, and then the
+ten draw 69 mW of the block's 85 mW (third sign-off run). A count memory (8.36 by 33.6 um) draws 7.6 mW, which is 10.9 mA
+on each rail from 280 um2, and the three count memories of a slot draw 33 mA from a corner of 37 by 34 um. The macros take
+their supply on M4 bars across their full width and block M1 to M4 only.
+
+The sheet resistances of the sign-off extraction are 0.46 ohm on M5, 0.38 on M6 and 0.40 on M7 to M9 per square, and a cut
+is 11.8 ohm on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8. With the first grid, whose core straps on M5 to M7 stop at the
+memory halos, a memory's current left through its own 0.12 um M5 straps into 0.288 um M6 straps (1.3 ohm per um), which ran
+up to 11 um sideways to the nearest M7 strap at a 21.6 um pitch. A few mA over about 10 ohm gave the 35 to 44 mV seen at the
+western memory rows. We keep about 8 mV of the limit for a memory's own path, since the logic alone drops 2 to 6 mV.
+
+- Each memory has its own grid over its halo: M5 straps of 0.12 um at 2.16 um, M6 straps of 0.288 um at 2.7 um (twelve pairs
+  over a count memory, each carrying under 1 mA for at most 2.2 um) and M7 straps of 0.544 um at 4.32 um (two pairs over a
+  count memory, 0.74 ohm per um) that land on the core M8 mesh.
+- The core M7, M8 and M9 straps run at 10.8 um, so that every memory and every channel lies within 5.4 um of an M9 pin of
+  each net, and an M8 strap (1.6 um, 0.25 ohm per um) carries a memory's current at most 5.4 um.
+- The core M5 (0.12 um at 5.4 um) and M6 (0.288 um at 10.8 um) straps stay as they were and feed the rails of the logic.
+
+The memory grids take 25% of the M6 tracks and 27% of the M7 tracks over the memories, where signals only cross, and the core
+M7 straps 11% of the M7 tracks elsewhere. The via arrays between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, because the default arrays break the deck's cut spacing.
 
 Kit update
 ----------

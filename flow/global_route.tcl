@@ -38,6 +38,14 @@ estimate_parasitics -global_routing
 repair_setup 5 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+
+# Setup repair resizes loads without looking at their drivers' slew, which left a 48-pin net of the fourth run
+# 10 ps over the limit, so slew and capacitance are repaired once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt
 check_placement -verbose
 

@@ -1,6 +1,6 @@
-import struct
 import sys
-import zlib
+
+from png_image import write_png
 
 COLOURS = {
     "macro": (60, 60, 60), "tap": (200, 200, 200), "cell": (150, 150, 150),
@@ -33,8 +33,4 @@ for layer in ("cells", "macros"):
             for column in range(max(left, 0), min(right, width)):
                 image[row][column] = COLOURS[kind]
 
-raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in image)
-chunk = lambda tag, data: struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data))
-png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-png += chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
-open(target, "wb").write(png)
+write_png(target, image)
