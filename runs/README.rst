@@ -118,3 +118,23 @@ area. A dash is a figure that the stage does not give.
      - 55,465
      - 7,942
      - signoff_third.rst
+   * - trial grids on the third routed database, drop check only
+     - power grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 55,465
+     - 7,942
+     - power_grid.rst
+   * - fourth run, memory grid and core M7 to M9 at 10.8 um, hold margin 15 ps (2f23b40)
+     - GDS, sign-off without the function checks
+     - +17.2 (sign-off)
+     - 0.0
+     - +6.2 (FF, sign-off)
+     - 0
+     - 0
+     - 56,359
+     - 8,008
+     - power_grid.rst
