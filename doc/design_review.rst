@@ -2,7 +2,8 @@ Design review
 =============
 
 Findings R1 to R11 are those of the design review of the plan, which read the requirements and the plan before design
-work. A second reading of the plan against the requirements added cases S1 to S3. Each row gives the failing case, the fix that the
+work. A second reading of the plan against the requirements added cases S1 to S3, and a review of the bench after the first
+full sign-off run added F1 and F2, which are gaps in the tests rather than faults of the design. Each row gives the failing case, the fix that the
 specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -110,3 +111,17 @@ specification now carries, and the bench run or flow run that covers it. Bench r
      - The interval entry is a 128-bit wide value. Reading its first word latches all four counts, and the other words
        return the latch.
      - ``test=collide``
+   * - F1
+     - The histogram read latch's high half was never nonzero in the bench, so the test of finding R6 could not see a latch
+       that drops or mixes the high half.
+     - minor
+     - No design change. The memory models take a preload file, the bench's model takes the same file, and a bin carries
+       from its low into its high half between the two half reads.
+     - ``test=preload``
+   * - F2
+     - A count-read fault (bit 19 of the slot A count) was caught only because mutant runs start the memories at all ones,
+       since a count reaches bit 19 after 524,288 increments.
+     - minor
+     - No design change. Preloaded counts cross bits 19 and 20 on both slots and are read back exactly from the defined
+       preload.
+     - ``test=preload``
