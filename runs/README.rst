@@ -138,3 +138,23 @@ area. A dash is a figure that the stage does not give.
      - 56,359
      - 8,008
      - power_grid.rst
+   * - fifth full sign-off run, clean checkout (b95cf90)
+     - GDS, sign-off, SIGNOFF PASS
+     - +14.9 (sign-off)
+     - 0.0
+     - +5.8 (FF, sign-off)
+     - 0
+     - 0
+     - 56,360
+     - 8,008
+     - signoff_fifth.rst
+   * - updated kit on the fifth routed database (b95cf90)
+     - timing only
+     - +1.2 (sign-off)
+     - 0.0
+     - +6.4 (FF, sign-off)
+     - -
+     - -
+     - 56,360
+     - -
+     - signoff_fifth.rst
