@@ -71,3 +71,16 @@ Not run or not judged
 - The memories' timing views are typical only, so every path through a memory and the drop and power figures are estimates.
 - The kit has no antenna rules and no LVS deck; LVS traced the GDS's metal and vias to the cell pins.
 - Mutant 109 survives; tb/README.rst gives the argument that no port shows it.
+
+Release bars
+------------
+
+``signoff run signoff/fse.toml --release -j 8`` on the same build, from a checkout of b95cf90 beside the locked limits, so
+that ``lock`` compared them this time:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -8,45 +8,49 @@ AXI4-Lite. It is one flat block on ASAP7 at 830.08 MHz, about 51,000 cells and t
 
 ![Routed fse, M3, M4, M6 and M7](runs/route_layout.png)
 
-*Routed database of the third sign-off run: M3, M4, M6 and M7 with the cell outlines; the memories are the dark
-blocks. `runs/final_units.png` shows its registers coloured by unit, `runs/place_units.png` the placed design.*
+*Routed database of the fifth sign-off run: M3, M4, M6 and M7 with the cell outlines; the memories are the dark blocks
+under their own M6 and M7 straps. `runs/final_units.png` shows its registers coloured by unit.*
 
-The design is **not signed off**. The full flow runs from `make` to a routed database and GDS, and the sign-off command
-ran in full on it (third sign-off run, `runs/signoff_third.rst`): 27 checks pass and one fails, the static IR drop
-(6.25% against 2.5%), which stands in `signoff/pending`. Every own check passes on that database and fails on its bad
-input (`doc/checks.rst`).
+**`fse` is signed off.** `make signoff` in a fresh clone of commit b95cf90, with an empty build folder, rebuilt the block
+from synthesis to GDS and gave SIGNOFF PASS for `fse` (27 checks passed, none pending), and every own script passed
+(fifth sign-off run, `runs/signoff_fifth.rst`). The static drop, the one miss of the third run, fell from 6.25% to 0.91%
+with a power grid designed for the memories' current (`runs/power_grid.rst`, specification section Power grid).
 
-**RTL freeze**: the RTL is frozen at commit 0539acf, the last commit that changed the design's sources or its bench. The
-sign-off runs after it called for no RTL change. With the frozen RTL (51,584 cells, 7,049 um2 of cells, 4,762 um2 of
+The kit-update ECO (`fse_eco`) and release 1.0 are the open work; the section Kit update below says where they stand.
+
+**RTL freeze**: the RTL is frozen at commit 0539acf. No sign-off run since has called for an RTL change; later commits
+changed the bench, the flow and the documents. With the frozen RTL (51,584 cells, 7,049 um2 of cells, 4,762 um2 of
 macros) 46% starting utilization at 1.6:1 gives a core of 202.608 x 126.630 um and a die of 204.768 x 128.790 um
 (26,372 um2).
 
 ## Targets and results
 
-Figures marked (est.) rest on the memories' typical-only timing views or abstract power and are estimates.
+Figures marked (est.) rest on the memories' typical-only timing views or abstract power and are estimates. Every figure
+of the `fse` rows comes from the fifth sign-off run at commit b95cf90.
 
-| Target | Limit | Result | Run | Commit |
-|---|---|---|---|---|
-| Throughput, sustained workload | 42.5 cycles per codeword | 42.5 | third sign-off run, bench `test=workload` | 5e73542 |
-| Outcome latency | 116 cycles | 87 | third sign-off run, bench `test=workload` | 5e73542 |
-| Bench runs, RTL and both netlists | all pass | 13 of 13, gatesim 20 of 20 | third sign-off run | 5e73542 |
-| Line and branch coverage | 90% | 98.4%, 100% | third sign-off run | 5e73542 |
-| Mutants caught | 85% of 30, 70% of 20 | 100%, 100% | third sign-off run | 5e73542 |
-| Cells at synthesis (P = 16) | about 50,000, at most 1.5 times | 51,584 (49,958 logic) | third sign-off run, size | 5e73542 |
-| Setup slack, slow corner, extracted | 0 | +17.9 ps (est.) | third sign-off run | 5e73542 |
-| Hold slack, both modes, every corner | 0 | +1.1 ps (est.) | third sign-off run | 5e73542 |
-| Clock insertion, `clk` / `axi_clk`, slow corner | 350 ps / 420 ps | 291.7 ps max / 272.9 ps mean | `make check-clocks`, third run | 5e73542 |
-| Skew, every corner | 80 ps | 37.1 ps | `make check-clocks`, third run | 5e73542 |
-| Clock-pin slew, every corner | 60 ps | 54.6 ps | `make check-clocks`, third run | 5e73542 |
-| SLVT share | 25% of cells | 0% | `make check-vt`, third run | 5e73542 |
-| Scan flush, 16 chains | all shift | 16 of 16 | `make scan-flush`, third run | 5e73542 |
-| Control outputs after reset | none unknown | none | `make xprop` | 5e73542 |
-| DRC, LVS, routing | clean | clean (0 violations) | third sign-off run | 5e73542 |
-| Static IR drop per rail | 2.5% | 6.25% VDD, 5.99% VSS (est.), **open** | third sign-off run | 5e73542 |
-| Power, typical corner, workload | (none) | 84.9 mW, 69.1 mW of it memories (est.) | third sign-off run | 5e73542 |
-| Updated kit: setup, hold, slew, banned cells | 0, 0, limits, none | +4.1 ps, +2.2 ps, pass, 0 | `signoff_r10c` run, `make count-banned` | 5e73542 |
-| Utilization at routing | (none) | 50.0% | third sign-off run | 5e73542 |
-| Core and die outline at 46% | 1.6:1 | 202.608 x 126.630 um core, 204.768 x 128.790 um die | `make floorplan` | 5e73542 |
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Throughput, sustained workload | 42.5 cycles per codeword | 42.5 | bench `test=workload` |
+| Outcome latency | 116 cycles | 87 | bench `test=workload` |
+| Bench runs, RTL and both netlists | all pass | 14 of 14, gatesim 22 of 22 | bench, gatesim |
+| Line and branch coverage | 90% | 98.4%, 100% | coverage |
+| Mutants caught, general and control | 85%, 70% | 100%, 95% (one survivor, `tb/README.rst`) | mutants |
+| Cells at synthesis (P = 16) | about 50,000, at most 1.5 times | 51,584 (49,958 logic) | size |
+| Setup slack, slow corner, extracted | 0 | +14.9 ps (est.) | slack |
+| Hold slack, both modes, every corner | 0 | +5.8 ps (est.) | slack |
+| Clock insertion, `clk` / `axi_clk`, slow corner | 350 ps / 420 ps | 293.0 ps max / 280.8 ps max | `make check-clocks` |
+| Skew, every corner | 80 ps | 36.8 ps | `make check-clocks` |
+| Clock-pin slew, every corner | 60 ps | 53.9 ps | `make check-clocks` |
+| Data-pin slew, slow corner | 320 ps | within the limit | electrical |
+| SLVT share | 25% of cells | 0% | `make check-vt` |
+| Scan flush, 16 chains | all shift | 16 of 16 | `make scan-flush` |
+| Control outputs after reset | none unknown | none | `make xprop` |
+| DRC, LVS, routing | clean | clean (0 violations) | drc, lvs, routing |
+| Static IR drop per rail | 2.5% | 0.88% VDD, 0.91% VSS (est.) | ir |
+| Power, typical corner, workload | (none) | 85.0 mW, 69.1 mW of it memories (est.) | power |
+| Die area, fixed at RTL freeze | 26,372.0 to 26,372.2 um2 | 26,372.07 um2 | goals |
+| Updated kit on the `fse` database: setup, hold, banned cells | 0, 0, none | +1.2 ps, +6.4 ps, 0 | `signoff_kit` run, `make count-banned` |
+| Utilization at routing | (none) | 50.2% | placement |
 
 The figures of the physical runs and their records are in `runs/`.
 
