@@ -65,6 +65,25 @@ less than on the installed kit), hold +6.4 ps at FF, clock-pin slew 50.9 ps, wor
 25.2 ps, ``axi_clk`` mean insertion 277.8 ps. The database holds no banned instance, so the ECO has only the added
 capacitance to absorb, and the setup margin it leaves is thin.
 
+A full run of the ECO's configuration on the same unchanged database followed (``signoff run signoff/fse_eco.toml -D
+database=build/fse/final -j 10``, at b95cf90, whose ``fse_eco.toml`` has no ``[frozen]`` table yet). It reads the updated
+kit's LEF, Liberty, cell layouts and extraction rules:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 148 s
+   PASS  routing      7 of 7 items passed, 493 s
+   PASS  drc          3 of 3 items passed, 666 s
+   PASS  ir           2 of 2 items passed, 693 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fse_eco: run once with --record, and commit it
+   SIGNOFF FAIL fse_eco (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the updated kit passes on the frozen database as it stands, so the kit update needs no repair here; the
+ECO's own changes can stay close to none. The ``record`` error only says that no ``fse_eco`` run has been recorded. This
+is not the ECO's sign-off: no ECO stage ran, the GDS was streamed with the installed kit's cell layouts, and the change
+share and ``[frozen]`` checks did not run.
+
 Not run or not judged
 ---------------------
 
