@@ -148,6 +148,7 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include scripts/eco.mk
 include scripts/views.mk
 
 # CONTINUOUS INTEGRATION

@@ -273,6 +273,15 @@ databases. The flow already bars every xp size, as the platform does, and it kee
 timing repair, so the original database should hold no banned instance and the ECO has mainly the added capacitance to
 absorb.
 
+The kit update makes no functional change, so the ECO has no patch in ``eco/`` and the frozen RTL and netlist function stay
+as they are. The ECO works on a copy of the routed database that signed off, kept beside it as the start. Each repair stage
+times its input at one corner in a session of its own, with parasitics extracted by the updated rules: banned cells, slew,
+capacitance and setup at SS with small margins (5 ps of setup, 5% of slew and capacitance), then hold at FF in each mode
+(3 ps). Only new and resized cells move, the changed nets are routed incrementally, and the GDS is streamed with the updated
+kit's cell layouts. A script counts the standard cells added, removed, resized or moved against the start, banned ones left
+out, and fails above 5%. Its configuration, ``fse_eco``, keeps the logic, ports, clock tree, pins, outline and the mesh on
+V7 to M9 of the start.
+
 Size
 ----
 
