@@ -158,3 +158,13 @@ area. A dash is a figure that the stage does not give.
      - 56,360
      - -
      - signoff_fifth.rst
+   * - ECO trial on the third routed database, updated kit (091a3d5 and the stream fix)
+     - ECO, sign-off
+     - +8.0 (sign-off)
+     - 0.0
+     - +5.1 (FF, sign-off)
+     - -
+     - 0
+     - 55,470
+     - -
+     - eco_trial_third.rst

@@ -71,14 +71,16 @@ $(ECO)/final.odb: $(ECO)/keys/final.key
 	  $(OPENROAD) -log $(ECO)/logs/final_FF_shift.log flow/eco_timing.tcl
 	rm -f $(ECO)/final_FF.spef
 
-# The cell layouts are the updated kit's, so a banned cell would have none and stop the stream.
-ECO_STREAM_LEFS := $(KIT_UPDATE)/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,L R SL,$(KIT_UPDATE)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+# The cell layouts are the updated kit's, so a banned cell would have none and stop the stream. The reader
+# takes a relative LEF path from the DEF's folder and then drops the vias with only a warning, so the paths are
+# absolute.
+ECO_STREAM_LEFS := $(abspath $(KIT_UPDATE)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(KIT_UPDATE)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)) \
   $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
-ECO_STREAM_GDS := $(foreach flavour,L R SL,$(KIT_UPDATE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+ECO_STREAM_GDS := $(abspath $(foreach flavour,L R SL,$(KIT_UPDATE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds))
 
 $(ECO)/keys/gds.key: $(ECO)/final.odb FORCE
-	$(call update_key,flow/stream.py $(ECO)/final.def $(ECO_KIT_KEY),$(MACROS))
+	$(call update_key,flow/stream.py $(ECO)/final.def $(ECO_KIT_KEY),$(ECO_STREAM_LEFS) $(ECO_STREAM_GDS))
 
 $(ECO)/final.gds: $(ECO)/keys/gds.key
 	set -o pipefail; $(ECO_TIME) $(KLAYOUT) -r flow/stream.py -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd design=$(TOP) \
