@@ -122,10 +122,17 @@ drop-maps:
 	done
 
 # SIGN-OFF
-# Every check runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
+# Both levels, the block on the installed kit and then its kit-update ECO (scripts/eco.mk). Every check runs,
+# and a target fails at the end if any of its checks failed. SIGNOFF_FLAGS=--record renews the levels' rows of
 # runs/signoff.csv. The clock checks read the parasitics of the sign-off run.
-.PHONY: signoff
-signoff: $(BUILD)/final.gds
+.PHONY: signoff signoff-fse
+signoff:
+	status=0; \
+	$(MAKE) signoff-fse || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-fse: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-clocks || status=1; \

@@ -3,7 +3,8 @@ Own checks
 
 The sign-off command judges the block. The checks below measure the targets of the specification that it
 does not measure, and run from ``make signoff`` after it. Each is run on a bad input by
-``make check-bad-inputs`` (``scripts/check_bad_inputs``), which fails unless every one of them fails there.
+``make check-bad-inputs`` (``scripts/check_bad_inputs``), which fails unless every one of them fails there. The
+change share, which needs an ECO start, has its bad input in ``make eco-share-bad``.
 
 ``fse`` is one flat level with no hardened block inside, so no flat timing across a hierarchy is needed, and
 none is run. The sign-off command's own timing is the block's timing.
@@ -48,6 +49,17 @@ none is run. The sign-off command's own timing is the block's timing.
      - Instances of the cells that the updated kit removes, in the final netlist.
      - ``make count-banned``
      - A netlist with one removed cell (``tests/cases/banned/with_banned.v``)
+   * - Change share
+     - Standard cells of the ECO database added, removed, resized or moved against the frozen start, cells
+       of banned masters, fill, decap and taps left out, against 5% of the start's standard cells.
+     - ``make eco-share``
+     - A copy of the start with every sixteenth standard cell moved by one site
+       (``tests/cases/bad/eco_share_moved.tcl``, ``make eco-share-bad``)
+
+The kit-update ECO is checked by ``make signoff-eco``, which ``make signoff`` runs after the block's own checks:
+the sign-off command with ``signoff/fse_eco.toml``, then the clock tree and threshold flavours of the ECO database
+on the updated kit, the scan flush and banned cells of the ECO netlist, and the change share with its bad input.
+The bad inputs of the other checks are run once, on the block's level.
 
 The clock check holds every pin of the tree to 60 ps at every corner, which is stricter than the sign-off
 command's clock-slew item. The updated kit's timing is run by

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 set eco_dir build/${design}_eco
 set eco_report_dir $eco_dir/reports
-set eco_route_threads 4
+set eco_route_threads 8
 
 read_db $eco_dir/eco_shift.odb
 set block [ord::get_db_block]
@@ -100,6 +100,23 @@ foreach net [$block getNets] {
 }
 puts "eco_route: wires of $rerouted untouched nets near a change destroyed"
 
+# Nets of the markers that an earlier incremental try left are listed in ECO_REROUTE_NETS (one net a line) and
+# lose their wires too, so that the router can move them.
+if {[info exists ::env(ECO_REROUTE_NETS)] && [file isfile $::env(ECO_REROUTE_NETS)]} {
+  set channel [open $::env(ECO_REROUTE_NETS)]
+  foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco_route: wires of $name destroyed for a marker of an earlier try"
+    }
+  }
+  close $channel
+}
+
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file isfile $::env(ECO_REROUTE_PINS)]} {
   set channel [open $::env(ECO_REROUTE_PINS)]
   foreach pin [split [string trim [read $channel]] \n] {
@@ -181,7 +198,34 @@ set report [open $eco_report_dir/route_summary.txt w]
 puts $report "router_violations $violations"
 puts $report "route_all $route_all"
 close $report
+# The nets named in the markers of a failed incremental route are written out for the next try. A source that
+# names no signal net (a cell, a pin shape or the grid) is left out; a marker with no signal net at all is
+# counted.
 if {$violations && !$route_all} {
+  set channel [open $eco_report_dir/route_drc.rpt]
+  set marker_nets {}
+  set netless 0
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set found 0
+    foreach source $sources {
+      regexp {^net:(.*)$} $source -> source
+      set net [$block findNet $source]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend marker_nets $source
+        set found 1
+      }
+    }
+    if {!$found} {
+      incr netless
+    }
+  }
+  close $channel
+  set marker_nets [lsort -unique $marker_nets]
+  set channel [open $eco_dir/reroute_markers.txt w]
+  puts $channel [join $marker_nets \n]
+  close $channel
+  puts "eco_route: [llength $marker_nets] nets in the markers, $netless markers without a signal net"
   error "the incremental route left $violations router violations"
 }
 
