@@ -139,6 +139,7 @@ signoff-fse: $(BUILD)/final.gds
 	$(MAKE) check-vt || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xprop || status=1; \
+	$(MAKE) xprop-netlist || status=1; \
 	$(MAKE) count-banned || status=1; \
 	$(MAKE) check-bad-inputs || status=1; \
 	exit $$status

@@ -45,6 +45,12 @@ none is run. The sign-off command's own timing is the block's timing.
        core cycles after both resets.
      - ``make xprop``
      - No reset pulse (``+core_reset_cycles=0 +axi_reset_cycles=0``)
+   * - Four-state reset, netlist
+     - The same bench on the final netlist with the kit's cell models (L and SL cells simulated by their RVT
+       models, 1 ps on every flop output). ``scan_out`` is reported but not counted, because each bit carries
+       the last flop of a chain, which may have no reset, and its functional value is unspecified.
+     - ``make xprop-netlist``
+     - The flop behind ``out_valid`` made to hold its own value (``tests/cases/bad/xprop_hold.py``)
    * - Banned cells
      - Instances of the cells that the updated kit removes, in the final netlist.
      - ``make count-banned``
@@ -58,7 +64,8 @@ none is run. The sign-off command's own timing is the block's timing.
 
 The kit-update ECO is checked by ``make signoff-eco``, which ``make signoff`` runs after the block's own checks:
 the sign-off command with ``signoff/fse_eco.toml``, then the clock tree and threshold flavours of the ECO database
-on the updated kit, the scan flush and banned cells of the ECO netlist, and the change share with its bad input.
+on the updated kit, the scan flush, four-state reset and banned cells of the ECO netlist, and the change share
+with its bad input.
 The bad inputs of the other checks are run once, on the block's level.
 
 The clock check holds every pin of the tree to 60 ps at every corner, which is stricter than the sign-off

@@ -71,6 +71,25 @@ $(XPROP)/xprop.pass: $(XPROP)/keys/xprop.key
 .PHONY: xprop
 xprop: $(XPROP)/xprop.pass
 
+# The same bench on a routed netlist with the kit's cell models. Any netlist of the block can be given, with its
+# own folder (the ECO's: XPROP_NETLIST=build/fse_eco/final.v XPROP_NETLIST_DIR=build/fse_eco/xprop). The final
+# one is written with the final database.
+XPROP_NETLIST ?= $(BUILD)/final.v
+XPROP_NETLIST_DIR ?= $(BUILD)/xprop_netlist
+XPROP_NETLIST_INPUTS := scripts/xprop_check scripts/scan_flush tests/xprop/fse_xprop_tb.sv $(wildcard tb/macros/*.sv) \
+  $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v) $(ASAP7)/verilog/stdcell/empty.v
+
+$(XPROP_NETLIST_DIR)/keys/xprop.key: $(if $(filter $(BUILD)/final.v,$(XPROP_NETLIST)),$(BUILD)/final.odb) FORCE
+	$(call update_key,$(XPROP_NETLIST_INPUTS) $(XPROP_NETLIST),)
+
+$(XPROP_NETLIST_DIR)/xprop.pass: $(XPROP_NETLIST_DIR)/keys/xprop.key
+	@rm -f $@
+	XPROP_DIR=$(XPROP_NETLIST_DIR) XPROP_NETLIST=$(XPROP_NETLIST) scripts/xprop_check
+	cp $(XPROP_NETLIST_DIR)/simulation.log $@
+
+.PHONY: xprop-netlist
+xprop-netlist: $(XPROP_NETLIST_DIR)/xprop.pass
+
 # UNIT MAP
 # Registers coloured by unit over the macros, from a placed or routed database.
 MAP_STAGE ?= place

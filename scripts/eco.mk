@@ -134,6 +134,7 @@ signoff-eco: $(ECO)/final.gds
 	$(MAKE) check-clocks-eco CHECKS=$(ECO)/checks || status=1; \
 	$(MAKE) check-vt-eco CHECKS=$(ECO)/checks || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO)/final.v SCAN=$(ECO)/scan || status=1; \
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO)/final.v XPROP_NETLIST_DIR=$(ECO)/xprop || status=1; \
 	$(MAKE) count-banned BANNED_NETLIST=$(ECO)/final.v CHECKS=$(ECO)/checks || status=1; \
 	$(MAKE) eco-share || status=1; \
 	$(MAKE) eco-share-bad || status=1; \

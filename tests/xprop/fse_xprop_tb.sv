@@ -110,6 +110,7 @@ module fse_xprop_tb;
   logic [15:0] values [SIGNALS];
   int unknown_cycles [SIGNALS];
   int first_unknown [SIGNALS];
+  logic [15:0] unknown_bits = '0;
 
   always_comb begin
     values[0] = {15'd0, out_valid};
@@ -156,6 +157,13 @@ module fse_xprop_tb;
       @(negedge clk);
       for (int i = 0; i < SIGNALS; i++) begin
         if ($isunknown(values[i])) begin
+          if (i == SIGNALS - 1) begin
+            for (int bit_index = 0; bit_index < 16; bit_index++) begin
+              if ($isunknown(values[i][bit_index])) begin
+                unknown_bits[bit_index] = 1'b1;
+              end
+            end
+          end
           if (unknown_cycles[i] == 0) begin
             first_unknown[i] = cycle;
           end
@@ -164,9 +172,16 @@ module fse_xprop_tb;
       end
     end
 
+    // In a netlist scan_out carries the last flop of each chain, which may have no reset, and its value in
+    // functional mode is unspecified. With +scan_out_unspecified it is reported but not counted.
     failures = 0;
     for (int i = 0; i < SIGNALS; i++) begin
       if (unknown_cycles[i] > 0) begin
+        if (names[i] == "scan_out" && $test$plusargs("scan_out_unspecified")) begin
+          $display("xprop: scan_out is unknown in %0d of %0d cycles (bits %b in some cycle), not counted, since it is unspecified in functional mode",
+                   unknown_cycles[i], CHECK_CYCLES, unknown_bits);
+          continue;
+        end
         $display("xprop: %s is unknown in %0d of %0d cycles, first in cycle %0d after reset",
                  names[i], unknown_cycles[i], CHECK_CYCLES, first_unknown[i]);
         failures++;
