@@ -3,7 +3,8 @@ Design review
 
 Findings R1 to R11 are those of the design review of the plan, which read the requirements and the plan before design
 work. A second reading of the plan against the requirements added cases S1 to S3, and a review of the bench after the first
-full sign-off run added F1 and F2, which are gaps in the tests rather than faults of the design. Each row gives the failing case, the fix that the
+full sign-off run added F1 and F2, which are gaps in the tests rather than faults of the design. F3 came from the first
+four-state simulation of the routed netlist. Each row gives the failing case, the fix that the
 specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -125,3 +126,12 @@ specification now carries, and the bench run or flow run that covers it. Bench r
      - No design change. Preloaded counts cross bits 19 and 20 on both slots and are read back exactly from the defined
        preload.
      - ``test=preload``
+   * - F3
+     - In the routed netlists 12 of the 16 ``scan_out`` bits stay unknown after both resets in functional mode, because
+       the scan chains end on datapath flops that have no reset (for example the solver's ``window`` and ``locator``).
+       The RTL ties ``scan_out`` low and does not show it.
+     - minor
+     - No design change. The interface specification already leaves ``scan_out`` unspecified in functional mode. The
+       netlist check reports its unknown bits and does not count them, and the chip must not use ``scan_out`` outside
+       shift mode.
+     - ``make xprop-netlist`` on both levels

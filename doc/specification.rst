@@ -277,10 +277,15 @@ The kit update makes no functional change, so the ECO has no patch in ``eco/`` a
 as they are. The ECO works on a copy of the routed database that signed off, kept beside it as the start. Each repair stage
 times its input at one corner in a session of its own, with parasitics extracted by the updated rules: banned cells, slew,
 capacitance and setup at SS with small margins (5 ps of setup, 5% of slew and capacitance), then hold at FF in each mode
-(3 ps). Only new and resized cells move, the changed nets are routed incrementally, and the GDS is streamed with the updated
-kit's cell layouts. A script counts the standard cells added, removed, resized or moved against the start, banned ones left
-out, and fails above 5%. Its configuration, ``fse_eco``, keeps the logic, ports, clock tree, pins, outline and the mesh on
-V7 to M9 of the start.
+(3 ps). Only new and resized cells move. Fill and decap are placed again, and the changed nets are routed incrementally,
+together with the untouched nets whose guides pass within 1 um of a changed cell. Nets that keep their wires lose their
+guides, so that the router does not lay them a second time, and the router cannot move them either. The incremental
+route was seen to stop at about ten spacing markers on M1 and M2, some of them on clock nets, that its later passes did
+not clear. The nets named in those markers then lose their wires too and the incremental route is run once more. If that
+still leaves markers, the whole block is routed again in its guides. The GDS is streamed with the updated kit's cell
+layouts. A script counts the standard cells added, removed, resized or moved against the start, banned ones left out,
+and fails above 5%. The ECO's configuration, ``fse_eco``, keeps the logic, ports, clock tree, pins, outline and the mesh
+on V7 to M9 of the start.
 
 Size
 ----

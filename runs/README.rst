@@ -168,3 +168,23 @@ area. A dash is a figure that the stage does not give.
      - 55,470
      - -
      - eco_trial_third.rst
+   * - release run 1.0, ``fse`` on the installed kit, clean checkout (a17f940)
+     - GDS, sign-off, SIGNOFF PASS
+     - +14.9 (sign-off)
+     - 0.0
+     - +5.8 (FF, sign-off)
+     - 0
+     - 0
+     - 56,360
+     - 8,008
+     - release_1_0.rst
+   * - release run 1.0, ECO ``fse_eco`` on the updated kit (a17f940)
+     - ECO, sign-off, SIGNOFF PASS
+     - +6.3 (sign-off)
+     - 0.0
+     - +6.4 (FF, sign-off)
+     - -
+     - 0
+     - 56,360
+     - 8,008
+     - release_1_0.rst
