@@ -130,7 +130,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, which is read in place.
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), the flow through global placement, the early constraint check on the placed database and the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid, placement and timing repair, with a database after each stage |
 | `make gds` | the whole flow to the routed database, GDS and layout picture |
-| `make signoff` | both levels from scratch: the flow to GDS and the sign-off run of `fse`, then the kit-update ECO and the sign-off run of `fse_eco`, each followed by the own checks (clocks, Vt, scan flush, four-state reset on RTL and netlist, banned cells, bad inputs, and for the ECO the change share) |
+| `make signoff` | both levels: the flow to GDS and the sign-off run of `fse`, then the kit-update ECO and the sign-off run of `fse_eco`, each followed by the own checks (clocks, Vt, scan flush, four-state reset on RTL and netlist, banned cells, bad inputs, and for the ECO the change share) |
 | `make signoff-fse`, `make signoff-eco` | one level of the above |
 | `make updated-kit` | the updated kit, generated from the installed one into `build/kit_update/` |
 | `make eco` | the kit-update ECO on a copy of the routed database, into `build/fse_eco/` |
