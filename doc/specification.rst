@@ -150,6 +150,41 @@ Each macro sits behind a wrapper. The record path always has priority, and AXI r
 files of these macros are typical only (0.7 V, 25 C), so every SRAM timing and power figure in this project is an estimate.
 The SDC derates the macros by 10% in both directions to cover that.
 
+Memory clock gating
+-------------------
+
+Release 1.0 drew 85.0 mW at the typical corner on the workload, 69.1 mW of it in the ten memories (release 1.0 run).
+The power plan gives them 32 mW. The rest is clock-pin energy, because the memory Liberty charges 1.345 pJ on each edge of a
+clock pin whether or not the memory is accessed. The six register files have two clock pins each (``rclk``, ``wclk``) and
+the four single-port memories one (``clk``), so the sixteen pins drew 16 x 2.69 pJ x 830.08 MHz = 35.7 mW. From release 1.1
+each of these pins has its own clock gate, and nothing changes at the block's ports.
+
+- Every memory wrapper holds one gate per macro clock pin, behind the clock-gate wrapper. The read gate of a register file
+  is enabled by the read enable of the macro, the write gate by its write enable, and the gate of a single-port memory by its
+  chip enable. These are the signals that the macro samples at the same edge, so the macro sees exactly the edges on which
+  it acts, and every path that accesses it (record updates, codeword-end writes, clear walks and AXI reads) opens its gate.
+- Each wrapper also has a flop that holds the gates open in every cycle after one in which ``rst_n`` was low. The memories
+  then see the clock through a core reset as in release 1.0, which the memory models of the bench rely on for their preload
+  at the sixteenth edge of the power-up reset. The gates' test enable is ``scan_en``, as for the ``axi_clk`` gate.
+- A gate's enable is the macro's own enable ORed with that flop, so the enable path has one gate more than the macro's and
+  starts at the same registers. The gate's latch closes at the rising edge of its own clock, which comes about one gate
+  delay ahead of the memory's clock pin. With a setup time of about 60 ps that is still several hundred ps of room at SS,
+  since every macro enable is a register or one to three gates after registers.
+- The read data of a macro changes only on a read, so a gated clock does not change what the data path sees.
+
+The gate drives a 25 fF macro clock pin, and the flow bars every clock gate from resizing, so its size is set in the RTL
+through a parameter of the clock-gate wrapper. An ICGx8DC in LVT, the flavour of the clock buffers, drives 26 fF with 42 ps
+of slew at SS and 19 ps at FF, and its delay equals that of the BUFx16f macro clock buffer of release 1.0 within 1 ps at SS
+and FF (OpenSTA on the kit's Liberty, 20 ps input slew). It therefore replaces that buffer one for one. The clock tree
+takes the memory gates off ``clk`` before it is built, as it did the macro pins, and afterwards places each gate beside its
+macro clock pin, where the buffer stood, fed from the net that feeds the nearest leaf buffer. The memory clock pins then
+arrive as in release 1.0, which matters because the macro inputs carry a 50 ps hold requirement.
+
+The workload set (17,235 cycles, 401 codewords of 16 to 84 errored symbols) keeps each 128x64 count file reading and writing
+in about 29% of cycles, each 64x64 count file in about 3.5%, each capture memory writing in 21%, the histogram active in 4.7%
+and the interval memory in 0.15%. That is 2.9 active pin-cycles a cycle, about 6.5 mW for the gated pins and about 56 mW
+for the block, against the limit of 60 mW. The sixteen gates, their OR gates and the ten hold-open flops add 42 cells.
+
 Clocks and resets
 -----------------
 

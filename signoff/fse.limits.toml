@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.5
@@ -84,3 +84,8 @@ max = 116
 figure = "die_area_um2"
 min = 26372.0
 max = 26372.2
+
+# Power at the typical corner on the workload, with the memory clocks gated
+[[goal]]
+figure = "power_mw"
+max = 60.0
