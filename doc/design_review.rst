@@ -4,7 +4,9 @@ Design review
 Findings R1 to R11 are those of the design review of the plan, which read the requirements and the plan before design
 work. A second reading of the plan against the requirements added cases S1 to S3, and a review of the bench after the first
 full sign-off run added F1 and F2, which are gaps in the tests rather than faults of the design. F3 came from the first
-four-state simulation of the routed netlist. Each row gives the failing case, the fix that the
+four-state simulation of the routed netlist. G1 and G2 come from the review of the plan for the memory clock gates of
+release 1.1, and G3 and G4 from the review of its RTL plan in the specification, section Memory clock gating, before the
+RTL was written. Each row gives the failing case, the fix that the
 specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -135,3 +137,37 @@ specification now carries, and the bench run or flow run that covers it. Bench r
        netlist check reports its unknown bits and does not count them, and the chip must not use ``scan_out`` outside
        shift mode.
      - ``make xprop-netlist`` on both levels
+   * - G1
+     - The ICGx2 of the ``axi_clk`` gate into a 25 fF macro clock pin gives about 188 ps of slew at SS and 80 ps at FF,
+       against 60 ps, and about 26 ps more delay than the BUFx16f macro clock buffer at FF, so the macro inputs, which need
+       50 ps of hold, would miss hold by about 20 ps. The flow bars every clock gate from resizing.
+     - serious
+     - The clock-gate wrapper takes the size as a parameter. A memory gate is an ICGx8DC in LVT, about 42 ps of slew at SS
+       into the pin, placed where the macro clock buffer stood and fed from the same point of the tree.
+     - Memory clock-pin slew and hold into the macros at SS, TT and FF on the routed database, on both kits
+       (runs/release_1_1.rst)
+   * - G2
+     - The plan took the count memories as active one cycle in ten. The workload set has 16 to 84 errored symbols a
+       codeword, so each 128x64 count memory reads and writes in about 29% of cycles and the capture memories write in
+       21%: 2.9 active pin-cycles a cycle, 6.5 mW for the gated pins and about 56 mW for the block.
+     - minor
+     - Rates and the expected figure replaced by those of the workload set. The 60 mW limit stands.
+     - Sign-off power of both levels with each memory's clock-pin share (runs/release_1_1.rst)
+   * - G3
+     - The hold-open flops and their OR gates change no memory access, since a macro acts only on an edge with its enable
+       high. Synthesis merges the ten flops into one. Mutants that hold a gate open more often give the clocking of
+       release 1.0, which no run at the ports can tell apart.
+     - minor
+     - No change. The gates stay open through a core reset as the plan states, because the memory models of the bench
+       count the edges of the power-up reset for their preload. Such survivors are argued in the bench notes.
+     - Synthesis summary (one merged flop, 17 clock gates); ``test=preload`` on RTL and both netlists; mutants
+   * - G4
+     - The gate is 2.8 ps slower than the BUFx16f at SS and 1 ps faster at FF into one pin, and a register file's pins
+       arrive about 6 ps earlier than with the shared buffer. The gate's clock pin is 5.8 fF against 2.3 fF, and four gates
+       could share one feeding net across a channel, slowing its flops by about 4 ps at FF against a hold margin of about
+       6 ps. The gate's enable setup is 85 ps at SS, not 60.
+     - minor
+     - Figures corrected in the specification. A feeding net takes at most the two gates of one register file, and the
+       clock tree stage reports each gate's feeding net, its load and slew.
+     - ``cts_memory_gates.txt`` of the clock tree stage, ``make check-clocks`` at SS, TT and FF, and hold at FF
+       (runs/release_1_1.rst)

@@ -168,22 +168,29 @@ each of these pins has its own clock gate, and nothing changes at the block's po
   at the sixteenth edge of the power-up reset. The gates' test enable is ``scan_en``, as for the ``axi_clk`` gate.
 - A gate's enable is the macro's own enable ORed with that flop, so the enable path has one gate more than the macro's and
   starts at the same registers. The gate's latch closes at the rising edge of its own clock, which comes about one gate
-  delay ahead of the memory's clock pin. With a setup time of about 60 ps that is still several hundred ps of room at SS,
-  since every macro enable is a register or one to three gates after registers.
+  delay ahead of the memory's clock pin. The ICGx8DC needs its enable 85 ps ahead of that edge at SS, and every macro
+  enable is a register or one to three gates after registers, so several hundred ps of room remain.
+- Synthesis merges the ten hold-open flops into one, since they hold the same value. The flop and its OR gates serve
+  only the cycles of a core reset, in which no port or memory access depends on them.
 - The read data of a macro changes only on a read, so a gated clock does not change what the data path sees.
 
 The gate drives a 25 fF macro clock pin, and the flow bars every clock gate from resizing, so its size is set in the RTL
 through a parameter of the clock-gate wrapper. An ICGx8DC in LVT, the flavour of the clock buffers, drives 26 fF with 42 ps
-of slew at SS and 19 ps at FF, and its delay equals that of the BUFx16f macro clock buffer of release 1.0 within 1 ps at SS
-and FF (OpenSTA on the kit's Liberty, 20 ps input slew). It therefore replaces that buffer one for one. The clock tree
-takes the memory gates off ``clk`` before it is built, as it did the macro pins, and afterwards places each gate beside its
-macro clock pin, where the buffer stood, fed from the net that feeds the nearest leaf buffer. The memory clock pins then
-arrive as in release 1.0, which matters because the macro inputs carry a 50 ps hold requirement.
+of slew at SS and 20 ps at FF. Into that load it is 2.8 ps slower than the BUFx16f macro clock buffer of release 1.0 at SS
+and 1 ps faster at FF (OpenSTA on the kit's Liberty, 20 ps input slew). That buffer drove both pins of a register file,
+51 fF, so a register file's pins now arrive about 6 ps earlier than in release 1.0 and a single-port memory's pin as
+before. The macro inputs carry a 50 ps hold requirement, so an earlier memory clock only adds hold room there.
+
+The clock tree takes the memory gates off ``clk`` before it is built, as it did the macro pins, and afterwards places each
+gate beside its macro clock pin, where the buffer stood, fed from the net that feeds the nearest leaf buffer. The gate's
+clock pin is 5.8 fF at SS against 2.3 fF for the buffer's input, and the count memories of a slot face each other across
+one channel, so four gates could share one feeding net and slow every flop behind it by about 4 ps. A feeding net
+therefore takes at most two gates, those of one register file, and the next gate goes to the next nearest leaf.
 
 The workload set (17,235 cycles, 401 codewords of 16 to 84 errored symbols) keeps each 128x64 count file reading and writing
 in about 29% of cycles, each 64x64 count file in about 3.5%, each capture memory writing in 21%, the histogram active in 4.7%
 and the interval memory in 0.15%. That is 2.9 active pin-cycles a cycle, about 6.5 mW for the gated pins and about 56 mW
-for the block, against the limit of 60 mW. The sixteen gates, their OR gates and the ten hold-open flops add 42 cells.
+for the block, against the limit of 60 mW. The sixteen gates, their OR gates and the merged hold-open flop add 33 cells.
 
 Clocks and resets
 -----------------
