@@ -212,6 +212,7 @@ module fse (
   fse_counts u_counts_a (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .record_valid  (a_valid),
     .record_index  (a_index),
     .clear_request (clear_request[0]),
@@ -225,6 +226,7 @@ module fse (
   fse_counts u_counts_b (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .record_valid  (b_valid),
     .record_index  (b_index),
     .clear_request (clear_request[0]),
@@ -246,6 +248,7 @@ module fse (
   fse_histogram u_histogram (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .outcome_valid  (outcome_valid),
     .outcome_errors (outcome_errors),
     .clear_request  (clear_request[1]),
@@ -267,6 +270,7 @@ module fse (
   fse_intervals u_intervals (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .outcome_valid        (outcome_valid),
     .outcome_class        (outcome_class),
     .outcome_corrected    (outcome_corrected),
@@ -292,6 +296,7 @@ module fse (
   fse_capture u_capture (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .a_valid          (a_valid),
     .a_index          (a_index),
     .a_error          (a_error),

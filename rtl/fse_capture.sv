@@ -2,6 +2,7 @@
 module fse_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        a_valid,
   input  logic [9:0]  a_index,
   input  logic [9:0]  a_error,
@@ -453,6 +454,8 @@ module fse_capture (
 
   fse_ram_256x64 u_memory_a (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[0]),
     .write      (memory_write[0]),
     .address    (memory_address[0]),
@@ -462,6 +465,8 @@ module fse_capture (
 
   fse_ram_256x64 u_memory_b (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[1]),
     .write      (memory_write[1]),
     .address    (memory_address[1]),

@@ -1,16 +1,29 @@
-// Integrated clock gate for the divided AXI clock.
-module fse_clock_gate (
+// Integrated clock gate, sized for its load.
+module fse_clock_gate #(
+  parameter bit MEMORY_PIN = 1'b0  // drives one memory clock pin
+) (
   input  logic clock,
   input  logic enable,
   input  logic test_enable,
   output logic gated_clock
 );
 
-  ICGx2_ASAP7_75t_R u_cell (
-    .CLK  (clock),
-    .ENA  (enable),
-    .SE   (test_enable),
-    .GCLK (gated_clock)
-  );
+  // A memory clock pin loads the gate with about 25 fF and the flow never resizes a clock gate, so that gate is an
+  // ICGx8DC in the flavour of the clock buffers, which keeps the pin's slew near 40 ps at SS.
+  if (MEMORY_PIN) begin : g_memory
+    ICGx8DC_ASAP7_75t_L u_cell (
+      .CLK  (clock),
+      .ENA  (enable),
+      .SE   (test_enable),
+      .GCLK (gated_clock)
+    );
+  end else begin : g_register
+    ICGx2_ASAP7_75t_R u_cell (
+      .CLK  (clock),
+      .ENA  (enable),
+      .SE   (test_enable),
+      .GCLK (gated_clock)
+    );
+  end
 
 endmodule

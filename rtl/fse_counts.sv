@@ -2,6 +2,7 @@
 module fse_counts (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        record_valid,
   input  logic [9:0]  record_index,
   input  logic        clear_request,
@@ -186,6 +187,8 @@ module fse_counts (
   // MEMORIES
   fse_regfile_128x64 u_low (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (memory_read[LOW]),
     .read_address  (record_owns[LOW] ? record_index[7:1] : read_address[7:1]),
     .read_data     (low_data),
@@ -197,6 +200,8 @@ module fse_counts (
 
   fse_regfile_128x64 u_high (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (memory_read[HIGH]),
     .read_address  (record_owns[HIGH] ? record_index[7:1] : read_address[7:1]),
     .read_data     (high_data),
@@ -208,6 +213,8 @@ module fse_counts (
 
   fse_regfile_64x64 u_top (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (memory_read[TOP]),
     .read_address  (record_owns[TOP] ? record_index[6:1] : read_address[6:1]),
     .read_data     (top_data),

@@ -2,6 +2,7 @@
 module fse_histogram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        outcome_valid,
   input  logic [9:0]  outcome_errors,
   input  logic        clear_request,
@@ -133,6 +134,8 @@ module fse_histogram (
 
   fse_ram_128x64 u_memory (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),

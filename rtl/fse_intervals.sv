@@ -2,6 +2,7 @@
 module fse_intervals (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         outcome_valid,
   input  logic [1:0]   outcome_class,
   input  logic [4:0]   outcome_corrected,
@@ -156,6 +157,8 @@ module fse_intervals (
 
   fse_ram_256x128 u_memory (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),
