@@ -37,17 +37,31 @@ proc center {inst} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# MACRO CLOCK PINS
-# The memories come off the clock before the tree is built and join the register tree after it, because the
-# builder would otherwise give them a tree of their own, clocked well ahead of the registers.
-set macro_clock_pins {}
+# MEMORY CLOCK GATES
+# Each memory clock pin has a gate of its own. The gates come off the clock before the tree is built and join the
+# register tree after it, because the builder would otherwise give them a tree of their own, clocked well ahead of
+# the registers.
+set memory_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set memory_only 1
+  foreach load [$gated getITerms] {
+    if {[$load getInst] ne $inst && ![[[$load getInst] getMaster] isBlock]} {
+      set memory_only 0
+    }
+  }
+  if {$memory_only} {
+    lappend memory_gates $inst
   }
 }
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
+if {[llength $memory_gates] != 16} {
+  error "expected 16 memory clock gates on clk, found [llength $memory_gates]"
+}
+foreach gate $memory_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 # CLOCK GATE
@@ -170,9 +184,10 @@ for {set count 0} {$count < 8} {incr count} {
   estimate_parasitics -placement
 }
 
-# MACRO CLOCKS
-# Each memory gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf
-# buffer of the core tree, so that it is clocked with the registers around it.
+# MEMORY CLOCKS
+# Each memory gate is placed beside its clock pin, where the macro clock buffer of release 1.0 stood, and is fed from
+# the net that feeds the nearest leaf buffer of the core tree, so that the memory is clocked with the registers
+# around it. The ICGx8DC has the delay of that buffer.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -187,18 +202,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_buffer_vt]
-set macro_pins {}
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
-dict for {macro pins} $macro_pins {
-  set box [[lindex $pins 0] getBBox]
+# A gate's clock pin loads its feeding net with 5.8 fF at SS, against 2.3 fF for the buffer that it replaces, so a
+# feeding net takes at most the two gates of one register file.
+set gates_per_feed 2
+foreach gate $memory_gates {
+  set output [$gate findITerm GCLK]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  set macro [$pin getInst]
+  set box [$pin getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set nearest ""
   set best 1e9
   foreach leaf $leaf_buffers {
+    set feed [[$leaf findITerm A] getNet]
+    if {[info exists fed_gates($feed)] && $fed_gates($feed) >= $gates_per_feed} continue
     lassign [center $leaf] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
@@ -206,16 +228,26 @@ dict for {macro pins} $macro_pins {
       set nearest $leaf
     }
   }
-  set output [odb::dbNet_create $block [$macro getName]_clk]
-  $output setSigType CLOCK
-  foreach iterm $pins {
-    $iterm connect $output
-  }
-  set offset [expr {[$macro getOrient] eq "MY" ? 1.5 : -1.5}]
-  add_buffer $macro_master [$macro getName]_clock_buf [[$nearest findITerm A] getNet] $output \
-    [expr {$pin_x + $offset}] $pin_y
+  set feed [[$nearest findITerm A] getNet]
+  incr fed_gates($feed)
+  [$gate findITerm CLK] connect $feed
+  set width [ord::dbu_to_microns [[$gate getMaster] getWidth]]
+  set x [expr {[$macro getOrient] eq "MY" ? $pin_x + 1.5 : $pin_x - 1.5 - $width}]
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $pin_y]
+  $gate setPlacementStatus PLACED
 }
 detailed_placement
+
+# FEEDING NETS
+estimate_parasitics -placement
+set feeds [open $report_dir/cts_memory_gates.txt w]
+foreach gate $memory_gates {
+  set feed [[$gate findITerm CLK] getNet]
+  puts $feeds [format "%-40s %-28s gates %d  load %5.1f fF  slew %5.1f ps  arrival %6.1f ps" [$gate getName] \
+    [$feed getName] $fed_gates($feed) [expr {1e15 * [[sta::find_net [$feed getName]] capacitance [sta::cmd_scene] max]}] \
+    [get_property [get_pins [$gate getName]/CLK] slew_max_rise] [get_property [get_pins [$gate getName]/GCLK] arrival_max_rise]]
+}
+close $feeds
 
 # CONSTRAINTS AFTER THE TREE
 # The scan enable is freed again, so that shift paths get hold repair.
