@@ -127,3 +127,12 @@ count-banned: $(KIT_UPDATE)/kit_update.log $(if $(filter $(BUILD)/final.v,$(BANN
 check-bad-inputs: $(BUILD)/final.odb $(BUILD)/global_place.odb $(KIT_UPDATE)/kit_update.log
 	set -o pipefail; BUILD=$(BUILD) SPEF_DIR=$(SPEF_DIR) KIT_LOG=$(KIT_UPDATE)/kit_update.log \
 	  scripts/check_bad_inputs | tee $(BUILD)/bad_inputs.log
+
+# FLOORPLAN PICTURE
+# Memories by role and cells by unit, with the pin edges and the clock entry, for the README.
+$(BUILD)/reports/floorplan.png: $(BUILD)/place.odb scripts/floorplan_picture.tcl scripts/floorplan_picture.py
+	PICTURE_DATABASE=$< PICTURE_OUTPUT=$(BUILD)/reports/floorplan_picture.txt $(OPENROAD) scripts/floorplan_picture.tcl
+	klayout -zz -r scripts/floorplan_picture.py -rd dump=$(BUILD)/reports/floorplan_picture.txt -rd image=$@ -rd width=1000
+
+.PHONY: floorplan-picture
+floorplan-picture: $(BUILD)/reports/floorplan.png
