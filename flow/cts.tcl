@@ -185,9 +185,10 @@ for {set count 0} {$count < 8} {incr count} {
 }
 
 # MEMORY CLOCKS
-# Each memory gate is placed beside its clock pin, where the macro clock buffer of release 1.0 stood, and is fed from
-# the net that feeds the nearest leaf buffer of the core tree, so that the memory is clocked with the registers
-# around it. The ICGx8DC has the delay of that buffer.
+# Each memory gets a BUFx16f beside its clock pins, which drives the memory's one or two gates. The buffer is fed from
+# the net ahead of the tree buffer that drives the nearest leaf buffer, so that it stands in parallel with that tree
+# buffer and the memory is clocked with the registers around it. Hung straight on that tree buffer's net, two gates
+# of 5.8 fF each raised its slew to 60 ps at SS.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -202,25 +203,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A gate's clock pin loads its feeding net with 5.8 fF at SS, against 2.3 fF for the buffer that it replaces, so a
-# feeding net takes at most the two gates of one register file.
-set gates_per_feed 2
+
+set memory_gate_pins {}
 foreach gate $memory_gates {
-  set output [$gate findITerm GCLK]
-  foreach iterm [[$output getNet] getITerms] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      set pin $iterm
+      dict lappend memory_gate_pins [$iterm getInst] [list $gate $iterm]
     }
   }
-  set macro [$pin getInst]
-  set box [$pin getBBox]
+}
+
+set memory_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_buffer_vt]
+set memory_feeds {}
+dict for {macro gate_pins} $memory_gate_pins {
+  set box [[lindex $gate_pins 0 1] getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set nearest ""
   set best 1e9
   foreach leaf $leaf_buffers {
-    set feed [[$leaf findITerm A] getNet]
-    if {[info exists fed_gates($feed)] && $fed_gates($feed) >= $gates_per_feed} continue
     lassign [center $leaf] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
@@ -228,13 +229,27 @@ foreach gate $memory_gates {
       set nearest $leaf
     }
   }
-  set feed [[$nearest findITerm A] getNet]
-  incr fed_gates($feed)
-  [$gate findITerm CLK] connect $feed
-  set width [ord::dbu_to_microns [[$gate getMaster] getWidth]]
-  set x [expr {[$macro getOrient] eq "MY" ? $pin_x + 1.5 : $pin_x - 1.5 - $width}]
-  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $pin_y]
-  $gate setPlacementStatus PLACED
+  set tree_buffer [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
+  set feed [[$tree_buffer findITerm A] getNet]
+  lappend memory_feeds $feed
+
+  set west [expr {[$macro getOrient] ne "MY"}]
+  set output [odb::dbNet_create $block [$macro getName]_clock]
+  $output setSigType CLOCK
+  set buffer_width [ord::dbu_to_microns [$memory_buffer_master getWidth]]
+  set buffer_x [expr {$west ? $pin_x - 4.0 - $buffer_width : $pin_x + 4.0}]
+  add_buffer $memory_buffer_master [$macro getName]_clock_buf $feed $output $buffer_x $pin_y
+
+  foreach gate_pin $gate_pins {
+    lassign $gate_pin gate pin
+    set box [$pin getBBox]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set width [ord::dbu_to_microns [[$gate getMaster] getWidth]]
+    set x [expr {$west ? $pin_x - 1.0 - $width : $pin_x + 1.0}]
+    [$gate findITerm CLK] connect $output
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+  }
 }
 detailed_placement
 
@@ -242,9 +257,13 @@ detailed_placement
 estimate_parasitics -placement
 set feeds [open $report_dir/cts_memory_gates.txt w]
 foreach gate $memory_gates {
-  set feed [[$gate findITerm CLK] getNet]
-  puts $feeds [format "%-40s %-28s gates %d  load %5.1f fF  slew %5.1f ps  arrival %6.1f ps" [$gate getName] \
-    [$feed getName] $fed_gates($feed) [expr {1e15 * [[sta::find_net [$feed getName]] capacitance [sta::cmd_scene] max]}] \
+  set clock [[$gate findITerm CLK] getNet]
+  set buffer [[$clock getFirstOutput] getInst]
+  set feed [[$buffer findITerm A] getNet]
+  puts $feeds [format "%-46s feed %-26s load %5.1f fF slew %5.1f ps  gate clock load %5.1f fF slew %5.1f ps  arrival %6.1f ps" \
+    [$gate getName] [$feed getName] [expr {1e15 * [[sta::find_net [$feed getName]] capacitance [sta::cmd_scene] max]}] \
+    [get_property [get_pins [$buffer getName]/A] slew_max_rise] \
+    [expr {1e15 * [[sta::find_net [$clock getName]] capacitance [sta::cmd_scene] max]}] \
     [get_property [get_pins [$gate getName]/CLK] slew_max_rise] [get_property [get_pins [$gate getName]/GCLK] arrival_max_rise]]
 }
 close $feeds
