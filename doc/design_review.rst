@@ -167,7 +167,8 @@ specification now carries, and the bench run or flow run that covers it. Bench r
        could share one feeding net across a channel, slowing its flops by about 4 ps at FF against a hold margin of about
        6 ps. The gate's enable setup is 85 ps at SS, not 60.
      - minor
-     - Figures corrected in the specification. A feeding net takes at most the two gates of one register file, and the
-       clock tree stage reports each gate's feeding net, its load and slew.
+     - Figures corrected in the specification. Each memory's gates hang on a BUFx16f of their own, fed in parallel with
+       the tree buffer of the nearest leaf, so no net of the register tree takes a gate, and the clock tree stage reports
+       each gate's feeding net, its load and slew.
      - ``cts_memory_gates.txt`` of the clock tree stage, ``make check-clocks`` at SS, TT and FF, and hold at FF
        (runs/release_1_1.rst)

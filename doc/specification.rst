@@ -182,10 +182,13 @@ and 1 ps faster at FF (OpenSTA on the kit's Liberty, 20 ps input slew). That buf
 before. The macro inputs carry a 50 ps hold requirement, so an earlier memory clock only adds hold room there.
 
 The clock tree takes the memory gates off ``clk`` before it is built, as it did the macro pins, and afterwards places each
-gate beside its macro clock pin, where the buffer stood, fed from the net that feeds the nearest leaf buffer. The gate's
-clock pin is 5.8 fF at SS against 2.3 fF for the buffer's input, and the count memories of a slot face each other across
-one channel, so four gates could share one feeding net and slow every flop behind it by about 4 ps. A feeding net
-therefore takes at most two gates, those of one register file, and the next gate goes to the next nearest leaf.
+gate beside its macro clock pin. The gate's clock pin is 5.8 fF at SS against 2.3 fF for the buffer's input. Hung on the
+net that feeds the nearest leaf buffer, as the macro clock buffer was, the two gates of a register file raised that net's
+slew to 60 ps at SS in the first trial, since the net already drives six to ten leaf buffers. Each memory's gates
+therefore hang on a BUFx16f of their own beside the memory, fed from the net ahead of the tree buffer that drives that
+net. The buffer stands in parallel with that tree buffer, so the memory is still clocked with the registers around it,
+and the tree's own nets keep their load. In that trial the feeding nets' slew was at most 47.5 ps and the gates' clock
+slew 19 ps at SS (flow estimate after the tree, ``cts_memory_gates.txt``).
 
 The workload set (17,235 cycles, 401 codewords of 16 to 84 errored symbols) keeps each 128x64 count file reading and writing
 in about 29% of cycles, each 64x64 count file in about 3.5%, each capture memory writing in 21%, the histogram active in 4.7%
