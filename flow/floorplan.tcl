@@ -12,7 +12,7 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# OUTLINE
+# AREA
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,12 +25,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set row_site [[[ord::get_db] findMaster $tap_cell] getSite]
-set site_width [ord::dbu_to_microns [$row_site getWidth]]
-set row_height [ord::dbu_to_microns [$row_site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+# OUTLINE
+# The outline is that of the release 1.0 netlist at RTL freeze, and later netlists keep it.
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]

@@ -68,6 +68,8 @@ set abc_delay_target_ps 900
 set site asap7sc7p5t
 set core_utilization 0.46
 set core_aspect 1.6
+set core_width 202.608
+set core_height 126.630
 set core_margin 1.08
 set macro_channel 12.0
 set macro_halo 1.0
