@@ -136,3 +136,9 @@ $(BUILD)/reports/floorplan.png: $(BUILD)/place.odb scripts/floorplan_picture.tcl
 
 .PHONY: floorplan-picture
 floorplan-picture: $(BUILD)/reports/floorplan.png
+
+# MEMORY CLOCK POWER
+# Each memory clock pin's share of the sign-off power run, by the toggle rate of its gated clock.
+.PHONY: memory-clock-power
+memory-clock-power:
+	python3 scripts/memory_clock_power.py build/signoff/$(DESIGN)
