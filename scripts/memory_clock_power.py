@@ -50,7 +50,7 @@ if len(rows) != 16:
 
 # REPORT
 clock_rate = 2 * 830.08e6
-print(f"{'memory':34} {'macro':20} {'pin':5} {"pulses per cycle":>16} {'power (mW)':>11}")
+print(f"{'memory':34} {'macro':20} {'pin':5} {'pulses per cycle':>16} {'power (mW)':>11}")
 for name, cell, pin, rate, power in rows:
     print(f"{name:34} {cell:20} {pin:5} {rate / clock_rate:16.4f} {1e3 * power:11.3f}")
 print(f"{'sum':61} {sum(rate for *_, rate, _ in rows) / clock_rate:16.3f} {1e3 * sum(power for *_, power in rows):11.2f}")
