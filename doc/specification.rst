@@ -260,8 +260,8 @@ insertion is held to 350 ps for ``clk`` and 420 ps for ``axi_clk``, and skew to 
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle, wide in x, sized at 46% starting utilization. The outline is fixed at RTL freeze from the
-synthesized area. The planned figures were about 7,500 um2 of cells and 4,762 um2 of macros, which give a core of about
+The core is a 1.6:1 rectangle, wide in x, sized at 46% starting utilization. The outline was fixed at the RTL freeze of
+release 1.0 from the synthesized area, and the flow now takes it as a setting, so a later netlist keeps it. The planned figures were about 7,500 um2 of cells and 4,762 um2 of macros, which give a core of about
 206 by 129 um. The values of the current netlist are in section Size.
 
 Records enter on the west edge. Slot A's three count memories, its capture memory and the codeword histogram stand along the
@@ -339,5 +339,12 @@ The first complete synthesis gave 51,259 cells at P = 17, and 50,854 at P = 16 o
 about 300 cells, half the planned 650, and every value from 16 to 24 lies above 50,000, so P = 16 is the value nearest the
 planned count. A Chien pass then takes 34 cycles.
 
-The current netlist has 51,584 cells (5,878 flip-flops) and 7,049 um2 of cell area. With 4,762 um2 of macros at 46% starting
-utilization the core is 202.6 by 126.6 um, and the die with its 1.08 um margin 204.8 by 128.8 um (26,372 um2).
+The plan is 50,000 cells at the first synthesis, with buffers, the clock tree and fill coming on top. The sign-off size
+check bounds the synthesized netlist at one and a half times the plan, 75,000 cells.
+
+The release 1.0 netlist had 51,584 cells (5,878 flip-flops) and 7,049 um2 of cell area. With 4,762 um2 of macros at 46%
+starting utilization the core is 202.6 by 126.6 um, and the die with its 1.08 um margin 204.8 by 128.8 um (26,372 um2).
+
+The release 1.1 netlist has 51,693 cells (5,879 flip-flops) and 7,067 um2 of cell area. The sixteen memory clock gates, their
+OR gates and the merged hold-open flop account for 33 of the 109 new cells. The rest comes from the logic mapper, which maps
+the changed netlist differently throughout. The outline stays that of release 1.0, so the starting utilization is 46.1%.
