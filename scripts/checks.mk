@@ -147,6 +147,6 @@ memory-clock-power:
 # Clock arrival and slew at each memory clock pin, at SS and FF, on the sign-off parasitics.
 .PHONY: memory-clock-arrival
 memory-clock-arrival: $(BUILD)/final.odb
-	for corner in SS FF; do \
+	set -o pipefail; for corner in SS FF; do \
 	  CORNER=$$corner ODB=$< SPEF=$(SPEF_DIR)/$$corner.spef $(OPENROAD) scripts/memory_clock_arrival.tcl | grep 'ps slew\|FAIL' || exit 1; \
 	done
