@@ -161,6 +161,84 @@ clock_tree_synthesis -clk_nets [list [$root_net getName] [$gated_net getName]] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_$clock_buffer_vt \
   -dont_use_dummy_load -repair_clock_nets
+
+# LEAF SPAN
+# The builder's clusters may still spread far. One leaf of the divided clock took 21 sparse registers over 93 um, and
+# its wire gave 62 ps of slew at SS, 61 ps at TT on the updated kit. A leaf whose registers span more than the limit
+# is split in two along its long side, and the second half gets a leaf buffer of its own on the same input net.
+proc sink_spread {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc centroid {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set splits 0
+for {set pass 0} {$pass <= 6} {incr pass} {
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $scan_flop_master && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    lassign [sink_spread $sinks] spread_x spread_y
+    if {max($spread_x, $spread_y) > $clock_leaf_span} {
+      lappend wide [list $inst $sinks [expr {$spread_y > $spread_x ? 1 : 0}]]
+    }
+  }
+  puts "leaf span: [llength $wide] leaves over $clock_leaf_span um in pass $pass"
+  if {[llength $wide] == 0 || $pass == 6} break
+  foreach entry $wide {
+    lassign $entry leaf sinks axis
+    set ordered {}
+    foreach iterm $sinks {
+      lappend ordered [list [lindex [center [$iterm getInst]] $axis] $iterm]
+    }
+    set ordered [lmap item [lsort -real -index 0 $ordered] {lindex $item 1}]
+    set half [expr {[llength $ordered] / 2}]
+    set kept [lrange $ordered 0 [expr {$half - 1}]]
+    set moved [lrange $ordered $half end]
+
+    incr splits
+    set output [odb::dbNet_create $block clk_leaf_split_$splits]
+    $output setSigType CLOCK
+    lassign [centroid $moved] x y
+    add_buffer [$leaf getMaster] clk_leaf_split_buf_$splits [[$leaf findITerm A] getNet] $output $x $y
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [centroid $kept] x y
+    $leaf setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
+}
+if {[llength $wide] > 0} {
+  error "[llength $wide] clock leaves still span more than $clock_leaf_span um"
+}
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
