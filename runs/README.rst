@@ -188,3 +188,33 @@ area. A dash is a figure that the stage does not give.
      - 56,360
      - 8,008
      - release_1_0.rst
+   * - memory gates on the tree's nets, trial (f3d668b, 0d163e3)
+     - clock tree
+     - +11.1
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - memory_gates_cts.rst
+   * - memory gates on their own buffers, first full run of 1.1 (699daee, 8b4eec7)
+     - GDS, sign-off (27 passed, own clock check failed)
+     - +21.2 (sign-off)
+     - 0.0
+     - +6.4 (FF, sign-off)
+     - 0
+     - 0
+     - 56,631
+     - 8,040
+     - first_run_1_1.rst
+   * - updated kit on the first routed database of 1.1
+     - timing on the updated kit
+     - +4.5 (sign-off)
+     - 0.0
+     - +6.0 (FF, sign-off)
+     - -
+     - -
+     - 56,631
+     - 8,040
+     - first_run_1_1.rst
