@@ -276,7 +276,9 @@ clock gate for ``axi_clk``. Outcomes leave on the east edge, AXI4-Lite uses the 
 ``clk`` enters at the northeast corner. A trunk of placed clock buffers on M6 and M7 carries it to the centre of the register
 mass, west of the die centre, where the tree starts. The ``axi_clk`` gate is fed from a tap of that trunk where it passes the
 north centre, ahead of the core tree, and its tree is balanced to within 20 ps of the ``clk`` sinks (finding R7). The
-macros' clock pins join the register tree after it is built.
+memory clock gates join the register tree after it is built (section Memory clock gating). A leaf of either tree spans at
+most 40 um, because the builder once clustered 21 sparse registers of the divided clock over 93 um and their wire gave
+63 ps of clock-pin slew at SS. The tree stage splits such a leaf in two and gives the second half a leaf buffer of its own.
 
 Power grid
 ----------
