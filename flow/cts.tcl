@@ -165,7 +165,9 @@ clock_tree_synthesis -clk_nets [list [$root_net getName] [$gated_net getName]] \
 # LEAF SPAN
 # The builder's clusters may still spread far. One leaf of the divided clock took 21 sparse registers over 93 um, and
 # its wire gave 62 ps of slew at SS, 61 ps at TT on the updated kit. A leaf whose registers span more than the limit
-# is split in two along its long side, and the second half gets a leaf buffer of its own on the same input net.
+# is split in two along its long side, and the second half gets a leaf buffer of its own. Each half's buffer then
+# takes its input from the nearest net of the same tree that feeds leaf buffers, because on the leaf's own input net
+# the halves' buffers lay up to 60 um from its driver and moved the slew there (59 ps at SS).
 proc sink_spread {sinks} {
   set xs {}
   set ys {}
@@ -189,19 +191,58 @@ proc centroid {sinks} {
   return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
+proc tree_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc leaf_sinks {inst} {
+  set sinks {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::scan_flop_master && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc nearest_feed {feeds x y} {
+  set best 1e9
+  set nearest ""
+  foreach feed $feeds {
+    lassign [center [[$feed getFirstOutput] getInst]] feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $feed
+    }
+  }
+  return $nearest
+}
+
+# Nets that feed leaf buffers, by tree
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [llength [leaf_sinks $inst]] == 0} continue
+  set feed [[$inst findITerm A] getNet]
+  if {[$feed getFirstOutput] eq "NULL"} continue
+  set root [tree_root $feed]
+  if {![info exists leaf_feeds($root)] || [lsearch -exact $leaf_feeds($root) $feed] < 0} {
+    lappend leaf_feeds($root) $feed
+  }
+}
+
 set splits 0
 for {set pass 0} {$pass <= 6} {incr pass} {
   set wide {}
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $scan_flop_master && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks $iterm
-      }
-    }
+    set sinks [leaf_sinks $inst]
     if {[llength $sinks] < 2} continue
     lassign [sink_spread $sinks] spread_x spread_y
     if {max($spread_x, $spread_y) > $clock_leaf_span} {
@@ -220,18 +261,23 @@ for {set pass 0} {$pass <= 6} {incr pass} {
     set half [expr {[llength $ordered] / 2}]
     set kept [lrange $ordered 0 [expr {$half - 1}]]
     set moved [lrange $ordered $half end]
+    set feeds $leaf_feeds([tree_root [[$leaf findITerm A] getNet]])
 
     incr splits
     set output [odb::dbNet_create $block clk_leaf_split_$splits]
     $output setSigType CLOCK
     lassign [centroid $moved] x y
-    add_buffer [$leaf getMaster] clk_leaf_split_buf_$splits [[$leaf findITerm A] getNet] $output $x $y
+    add_buffer [$leaf getMaster] clk_leaf_split_buf_$splits [nearest_feed $feeds $x $y] $output $x $y
     foreach iterm $moved {
       $iterm disconnect
       $iterm connect $output
     }
+
     lassign [centroid $kept] x y
     $leaf setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect [nearest_feed $feeds $x $y]
   }
 }
 if {[llength $wide] > 0} {
@@ -240,6 +286,29 @@ if {[llength $wide] > 0} {
 detailed_placement
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# FEED DRIVERS
+# The nets that feed the leaf buffers of the divided clock run 50 um and more to ten or more leaf buffers, and after the
+# split their far loads saw 58 ps at SS in this estimate. A feeding net whose worst load is over the limit gets a
+# BUFx24 driver, which took them to 54 ps.
+set feed_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_buffer_vt]
+foreach root [array names leaf_feeds] {
+  foreach feed $leaf_feeds($root) {
+    set worst 0.0
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set driver [[$feed getFirstOutput] getInst]
+    if {$worst > $clock_feed_slew && [$driver getMaster] ne $feed_master} {
+      puts [format "feed drivers: %s drives %s with %.1f ps, now a BUFx24" [$driver getName] [$feed getName] $worst]
+      $driver swapMaster $feed_master
+    }
+  }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # DIVIDED CLOCK BALANCE

@@ -102,6 +102,7 @@ set scan_out_ports scan_out
 # CLOCK TREE
 set clock_buffer_vt L
 set clock_leaf_span 40.0
+set clock_feed_slew 50.0
 set trunk_layers {M6 M7}
 
 # ROUTING
