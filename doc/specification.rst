@@ -278,7 +278,10 @@ mass, west of the die centre, where the tree starts. The ``axi_clk`` gate is fed
 north centre, ahead of the core tree, and its tree is balanced to within 20 ps of the ``clk`` sinks (finding R7). The
 memory clock gates join the register tree after it is built (section Memory clock gating). A leaf of either tree spans at
 most 40 um, because the builder once clustered 21 sparse registers of the divided clock over 93 um and their wire gave
-63 ps of clock-pin slew at SS. The tree stage splits such a leaf in two and gives the second half a leaf buffer of its own.
+63 ps of clock-pin slew at SS. The tree stage splits such a leaf in two and gives the second half a leaf buffer of its own, and each half's buffer
+takes the nearest net of its tree that feeds leaf buffers. A feeding net whose worst load is above 50 ps at SS in the
+stage's estimate gets a BUFx24 driver, so that the divided clock's two long feeding nets keep room under the 60 ps limit
+on the updated kit too.
 
 Power grid
 ----------

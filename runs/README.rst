@@ -218,3 +218,13 @@ area. A dash is a figure that the stage does not give.
      - 56,631
      - 8,040
      - first_run_1_1.rst
+   * - release run 1.1, first try, ``fse`` on the installed kit, clean checkout (784d4f6)
+     - GDS, sign-off, SIGNOFF PASS; stopped before the ECO
+     - +18.5 (sign-off)
+     - 0.0
+     - +7.3 (FF, sign-off)
+     - 0
+     - 0
+     - 56,635
+     - 8,041
+     - release_1_1_first_try.rst
