@@ -223,7 +223,7 @@ area. A dash is a figure that the stage does not give.
      - +18.5 (sign-off)
      - 0.0
      - +7.3 (FF, sign-off)
-     - 0
+     - -
      - 0
      - 56,635
      - 8,041
