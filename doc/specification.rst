@@ -195,6 +195,42 @@ in about 29% of cycles, each 64x64 count file in about 3.5%, each capture memory
 and the interval memory in 0.15%. That is 2.9 active pin-cycles a cycle, about 6.5 mW for the gated pins and about 56 mW
 for the block, against the limit of 60 mW. The sixteen gates, their OR gates and the merged hold-open flop add 33 cells.
 
+The release 1.1 run measured 52.8 mW for the block, 36.9 mW of it in the memories, and 3.57 mW for the sixteen gated
+pins, against 85.0, 69.1 and 35.77 mW in release 1.0 (sign-off power at the typical corner on the workload, estimates,
+since the memories have abstract power). Each pin's share follows its clock's toggle rate in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory clock pin
+     - Clocked cycles, release 1.1
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+   * - ``rclk`` and ``wclk`` of each 128x64 count file (four files)
+     - 14.9% to 15.5%
+     - 2.24 each
+     - 0.335 to 0.348 each
+   * - ``rclk`` and ``wclk`` of each 64x64 count file (two files)
+     - 1.9% to 2.5%
+     - 2.24 each
+     - 0.043 to 0.056 each
+   * - ``clk`` of each capture memory (two)
+     - 11.6%
+     - 2.24 each
+     - 0.263 and 0.264
+   * - ``clk`` of the histogram memory
+     - 3.6%
+     - 2.24
+     - 0.081
+   * - ``clk`` of the interval memory
+     - 1.4%
+     - 2.23
+     - 0.030
+
+The rates are about half those that the plan took from the workload set, since the power run averages the whole workload
+run. The memory clock pins arrive 0.8 to 16.1 ps earlier at FF than in release 1.0 (late arrival 169.8 to 183.4 ps, against
+176.0 to 194.7 ps), with 32.0 to 33.4 ps of slew at SS.
+
 Clocks and resets
 -----------------
 
