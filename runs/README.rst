@@ -228,3 +228,23 @@ area. A dash is a figure that the stage does not give.
      - 56,635
      - 8,041
      - release_1_1_first_try.rst
+   * - release run 1.1, ``fse`` on the installed kit, clean checkout (e4db1b5)
+     - GDS, sign-off, SIGNOFF PASS
+     - +21.4 (sign-off)
+     - 0.0
+     - +6.0 (FF, sign-off)
+     - 0
+     - 0
+     - 56,679
+     - 8,044
+     - release_1_1.rst
+   * - release run 1.1, ECO ``fse_eco`` on the updated kit (e4db1b5)
+     - ECO, sign-off, SIGNOFF PASS
+     - +8.4 (sign-off)
+     - 0.0
+     - +6.1 (FF, sign-off)
+     - -
+     - 0
+     - 56,680
+     - 8,044
+     - release_1_1.rst
