@@ -4,34 +4,86 @@ Resiant-FSE (`fse`) is one of the eight statistics engines of a 400G/800G bit-er
 symbol errors of every RS(544,514) codeword that the pattern checker deals to it, decodes each codeword as a KP4 decoder
 would (GF(2^10), t = 15, an inversionless Berlekamp-Massey solver and a Chien search over the 544 positions), reports each
 outcome on the east edge and keeps per-index, per-codeword, interval and failed-codeword statistics that software reads over
-AXI4-Lite. It is one flat block on ASAP7 at 830.08 MHz, about 51,000 cells and ten SRAM macros.
+AXI4-Lite. It is one flat block on ASAP7 at 830.08 MHz, about 51,700 cells and ten SRAM macros, each memory clock pin
+behind its own clock gate.
 
-![Routed fse, M3, M4, M6 and M7](runs/route_layout.png)
+![Floorplan of fse: memories, units, pin edges and clock entry](runs/floorplan.png)
 
-*Routed `fse` database of the fifth sign-off run, which the release run rebuilt unchanged: M3, M4, M6 and M7 with the cell
-outlines; the memories are the dark blocks under their own M6 and M7 straps. The ECO database differs by one resized
-buffer. `runs/final_units.png` shows the registers coloured by unit.*
+*Placed `fse` of the release 1.1 run (`make floorplan-picture`): the ten memories outlined and named, standard cells
+coloured by unit, the pin edges of each interface and the clock entry at the northeast corner. Synthesis flattens the
+hierarchy, so a cell without a unit in its name takes the unit of the named cell that it feeds, and the colours are an
+attribution rather than exact hierarchy. The routed layout is `runs/route_layout.png`.*
 
-**Release 1.0 is commit a17f940.** `make signoff` in a fresh clone of that commit, with an empty build folder, rebuilt
-both levels and gave SIGNOFF PASS for each: `fse` on the installed kit (28 checks passed) and its kit-update ECO `fse_eco`
-on the updated kit (29 passed), and every own script passed on both (release run, `runs/release_1_0.rst`, 150
-minutes). `signoff run --release` then passed for both configurations on the same build. The ECO changed one of 56,360
-standard cells (0.002%, limit 5%), left no banned instance and raised the slow-corner setup slack on the updated kit from
-+1.2 to +6.3 ps.
+**Release 1.1 is commit e4db1b5.** It gates every memory clock pin and changes nothing at the ports. `make signoff` in a
+fresh clone of that commit, with an empty build folder, rebuilt both levels and gave SIGNOFF PASS for each: `fse` on the
+installed kit (28 checks passed) and its kit-update ECO `fse_eco` on the updated kit (29 passed), and
+every own script passed on both (release run, `runs/release_1_1.rst`, 145 minutes). `signoff run --release` then
+passed for both configurations on the same build. The block draws 52.8 mW at the typical corner on the workload,
+against the goal of 60 mW and 85.0 mW in release 1.0.
+
+**Release 1.0 is commit a17f940**, signed off the same way on both levels (`runs/release_1_0.rst`). It stays buildable
+from that commit.
 
 What is open, and what was not run, is listed in the section Open items and what was not run.
 
-**RTL freeze**: the RTL is frozen at commit 0539acf. No sign-off run since has called for an RTL change; later commits
-changed the bench, the flow and the documents. With the frozen RTL (51,584 cells, 7,049 um2 of cells, 4,762 um2 of
-macros) 46% starting utilization at 1.6:1 gives a core of 202.608 x 126.630 um and a die of 204.768 x 128.790 um
-(26,372 um2).
+## Release 1.1: memory clock gating
+
+Release 1.0 spent 35.8 mW of its 85.0 mW on the sixteen memory clock pins, because the memory Liberty charges 1.345 pJ on
+every edge of a clock pin whether or not the memory is accessed. Each memory wrapper now holds one clock gate per macro
+clock pin, an ICGx8DC behind the clock-gate wrapper, enabled by the enable that the macro samples at that edge and held
+open through a core reset and in shift mode (specification, section Memory clock gating; design review G1 to G4). The
+clock tree hangs each memory's gates on a BUFx16f of their own, fed in parallel with the tree buffer of the nearest leaf,
+splits clock leaves that span more than 40 um and gives long feeding nets a BUFx24 driver (`runs/first_run_1_1.rst`,
+`runs/release_1_1_first_try.rst`). The outline, pins, macro places and power grid are those of release 1.0, and the
+floorplan now takes the outline as a setting. The locked bench passes unchanged.
+
+Before and after, both from release runs. Figures marked (est.) rest on the memories' typical-only timing views or
+abstract power. Own figures come from `make check-clocks`, `make memory-clock-power` and `make memory-clock-arrival`.
+
+| Figure | Release 1.0, `fse` | Release 1.1, `fse` | Release 1.0, `fse_eco` | Release 1.1, `fse_eco` |
+|---|---|---|---|---|
+| Power, typical corner, workload (est.) | 85.0 mW | 52.8 mW | 85.2 mW | 53.0 mW |
+| Memories' share of it (est.) | 69.1 mW | 36.9 mW | 69.1 mW | 36.9 mW |
+| Sixteen memory clock pins (est.) | 35.77 mW | 3.57 mW | 35.77 mW | 3.57 mW |
+| Static drop, worst rail (est.) | 0.91% (6.4 mV) | 0.49% (3.4 mV) | 0.91% (6.4 mV) | 0.49% (3.5 mV) |
+| Setup slack, SS / FF | +14.9 / +212.6 ps | +21.4 / +248.8 ps | +6.3 / +202.1 ps | +8.4 / +236.9 ps |
+| Hold slack, SS / FF | +29.4 / +5.8 ps | +23.9 / +6.0 ps | +28.8 / +6.4 ps | +24.1 / +6.1 ps |
+| `clk` insertion max, SS | 293.0 ps | 282.6 ps | 296.8 ps | 286.4 ps |
+| `axi_clk` insertion max, SS | 280.8 ps | 285.9 ps | 284.4 ps | 288.6 ps |
+| Skew, SS | 36.8 ps | 27.1 ps | 37.0 ps | 26.6 ps |
+| Worst clock-tree pin slew, SS / TT / FF | 53.9 / 47.9 / 46.0 ps | 52.5 / 47.7 / 47.4 ps | 56.5 / 50.3 / 48.2 ps | 53.3 / 48.3 / 47.5 ps |
+| Memory clock pins, late arrival at FF | 176.0 to 194.7 ps | 169.8 to 183.4 ps | - | - |
+| Memory clock pin slew, SS | 22.1 to 40.3 ps | 32.0 to 33.4 ps | - | - |
+| Cells at synthesis | 51,584 | 51,693 | 51,584 | 51,693 |
+| Placed standard cells | 56,360 | 56,679 | 56,360 | 56,680 |
+| Standard cells changed by the ECO | - | - | 0.002% (1 of 56,360) | 0.005% (1 added, 2 resized of 56,679) |
+
+Each memory clock pin's power in release 1.1, against 2.24 mW for every pin in release 1.0:
+
+| Memory | Pin | Clocked cycles | Power (mW, est.) |
+|---|---|---|---|
+| `u_capture.u_memory_a` (fakeram_256x64) | `clk` | 11.6% | 0.263 |
+| `u_capture.u_memory_b` (fakeram_256x64) | `clk` | 11.6% | 0.264 |
+| `u_counts_a.u_high` (fakeregfile_128x64) | `rclk` | 15.1% | 0.339 |
+| `u_counts_a.u_high` (fakeregfile_128x64) | `wclk` | 15.5% | 0.348 |
+| `u_counts_a.u_low` (fakeregfile_128x64) | `rclk` | 14.9% | 0.335 |
+| `u_counts_a.u_low` (fakeregfile_128x64) | `wclk` | 15.3% | 0.344 |
+| `u_counts_a.u_top` (fakeregfile_64x64) | `rclk` | 1.9% | 0.043 |
+| `u_counts_a.u_top` (fakeregfile_64x64) | `wclk` | 2.5% | 0.055 |
+| `u_counts_b.u_high` (fakeregfile_128x64) | `rclk` | 15.0% | 0.337 |
+| `u_counts_b.u_high` (fakeregfile_128x64) | `wclk` | 15.4% | 0.346 |
+| `u_counts_b.u_low` (fakeregfile_128x64) | `rclk` | 15.0% | 0.337 |
+| `u_counts_b.u_low` (fakeregfile_128x64) | `wclk` | 15.4% | 0.346 |
+| `u_counts_b.u_top` (fakeregfile_64x64) | `rclk` | 2.0% | 0.045 |
+| `u_counts_b.u_top` (fakeregfile_64x64) | `wclk` | 2.5% | 0.056 |
+| `u_histogram.u_memory` (fakeram7_128x64) | `clk` | 3.6% | 0.081 |
+| `u_intervals.u_memory` (fakeram_256x128) | `clk` | 1.4% | 0.030 |
+| sum of 16 pins | | | 3.57 |
 
 ## Targets and results
 
-Figures marked (est.) rest on the memories' typical-only timing views or abstract power and are estimates. Every figure
-comes from the release run at commit a17f940: the `fse` column from its sign-off of the block on the installed kit, the
-`fse_eco` column from its sign-off of the ECO database on the updated kit. The `fse` figures equal those of the fifth
-sign-off run at commit b95cf90, since the flow repeats exactly.
+Every figure comes from the release 1.1 run at commit e4db1b5: the `fse` column from its sign-off of the block on the
+installed kit, the `fse_eco` column from its sign-off of the ECO database on the updated kit.
 
 | Target | Limit | `fse`, installed kit | `fse_eco`, updated kit | Check |
 |---|---|---|---|---|
@@ -39,25 +91,25 @@ sign-off run at commit b95cf90, since the flow repeats exactly.
 | Outcome latency | 116 cycles | 87 | 87 | bench `test=workload` |
 | Bench runs, RTL and both netlists | all pass | 14 of 14, gatesim 22 of 22 | 14 of 14, gatesim 22 of 22 | bench, gatesim |
 | Line and branch coverage | 90% | 98.4%, 100% | 98.4%, 100% | coverage |
-| Mutants caught, general and control | 85%, 70% | 100%, 95% (one survivor, `tb/README.rst`) | 100%, 95% | mutants |
-| Cells at synthesis (P = 16) | about 50,000 (locked plan 100,000, bound 150,000) | 51,584 (49,958 logic) | 51,584, the same synthesis | size |
-| Setup slack, slow corner, extracted | 0 | +14.9 ps (est.) | +6.3 ps (est.) | slack |
-| Hold slack, both modes, every corner | 0 | +5.8 ps (est.) | +6.4 ps (est.) | slack |
-| Clock insertion, `clk` / `axi_clk`, slow corner | 350 ps / 420 ps | 293.0 / 280.8 ps max | 296.8 / 284.4 ps max | `make check-clocks` |
-| Skew, every corner | 80 ps | 36.8 ps | 37.0 ps | `make check-clocks` |
-| Clock-pin slew, every corner | 60 ps | 53.9 ps | 56.5 ps | `make check-clocks` |
+| Mutants caught, general and control | 85%, 70% | 93.3%, 85% (five survivors, `tb/README.rst`) | 93.3%, 85% | mutants |
+| Cells at synthesis (P = 16) | 50,000 planned, bound 75,000 | 51,693 | 51,693, the same synthesis | size |
+| Setup slack, slow corner, extracted | 0 | +21.4 ps (est.) | +8.4 ps (est.) | slack |
+| Hold slack, both modes, every corner | 0 | +6.0 ps (est.) | +6.1 ps (est.) | slack |
+| Clock insertion, `clk` / `axi_clk`, slow corner | 350 ps / 420 ps | 282.6 / 285.9 ps max | 286.4 / 288.6 ps max | `make check-clocks` |
+| Skew, every corner | 80 ps | 27.1 ps | 26.6 ps | `make check-clocks` |
+| Clock-tree pin slew, every corner | 60 ps | 52.5 ps (clkbuf_leaf_14_axi_clk/A) | 53.3 ps (clkbuf_leaf_14_axi_clk/A) | `make check-clocks` |
+| Register clock-pin slew, typical corner | 60 ps | 27.9 ps | 29.2 ps | clocks |
 | Data-pin slew, slow corner | 320 ps | within the limit | within the limit | electrical |
 | SLVT share | 25% of cells | 0% | 0% | `make check-vt` |
 | Scan flush, 16 chains | all shift | 16 of 16 | 16 of 16 | `make scan-flush` |
 | Control outputs after reset, RTL and netlist | none unknown | none, none | none (netlist) | `make xprop`, `make xprop-netlist` |
 | DRC, LVS, routing | clean | clean (0 violations) | clean (0 violations) | drc, lvs, routing |
-| Static IR drop per rail | 2.5% | 0.88% VDD, 0.91% VSS (est.) | 0.88% VDD, 0.91% VSS (est.) | ir |
-| Power, typical corner, workload | (none) | 85.0 mW, 69.1 mW of it memories (est.) | 85.2 mW (est.) | power |
+| Static IR drop per rail | 2.5% | 0.49% worst rail (3.4 mV) (est.) | 0.49% worst rail (3.5 mV) (est.) | ir |
+| Power, typical corner, workload | 60 mW | 52.8 mW (est.) | 53.0 mW (est.) | goals, power |
 | Die area, fixed at RTL freeze | 26,372.0 to 26,372.2 um2 | 26,372.07 um2 | 26,372.07 um2 | goals |
 | Banned cells of the updated kit | none | 0 | 0 | `make count-banned`, `fse_eco` layout |
-| Standard cells changed by the ECO | 5% | - | 0.002% (1 resized of 56,360) | goals, `make eco-share` |
+| Standard cells changed by the ECO | 5% | - | 0.005% (1 added, 2 resized of 56,679) | goals, `make eco-share` |
 | Logic, ports, clock tree, pins, outline, top mesh kept | kept | - | kept | frozen |
-| Utilization at routing | (none) | 50.2% | 50.2% | placement |
 
 The figures of the physical runs and their records are in `runs/`.
 
@@ -66,10 +118,7 @@ The figures of the physical runs and their records are in `runs/`.
 The kit release bans every xp33 cell and the SLVT XOR2 and XNOR2 cells and raises wire capacitance on M1 to M7.
 `make updated-kit` generates the updated kit from the installed one into `build/kit_update/`, and `make eco` closes the
 block on it by a scripted ECO on a copy of the routed database (specification, section Kit update). No functional change
-is made, so there is no patch in `eco/`. On the updated kit the unchanged database held no banned instance and met
-setup by only +1.2 ps at SS. The ECO resized one cell on that path, routed the changed nets incrementally and ended with
-+6.3 ps. Its first incremental route left 10 spacing markers on M1 and M2, and the second, with the markers' nets
-rerouted as well, was clean, so the block was not routed again as a whole (`runs/release_1_0.rst`).
+is made, so there is no patch in `eco/`. The routed database of release 1.1 held no banned instance. On the updated kit it missed setup at SS by 0.3 ps in the ECO's own timing, 21.7 ps below its slack on the installed kit. The ECO added one buffer, resized two cells and swapped the pins of one, routed the changed nets incrementally and ended at +8.4 ps of setup in sign-off. Its first incremental route left 11 spacing markers on six nets, among them clock trunk nets, and the second, with those nets rerouted as well, was clean, so the block was not routed again as a whole (`runs/release_1_1.rst`).
 
 ## Hand-off views
 
@@ -79,26 +128,28 @@ name each view, the run and kit that it comes from, and what the chip needs from
 
 ## Open items and what was not run
 
-- The control mutant 109 (`u_intervals.access_issued` stuck at 0) survives. It is argued in `tb/README.rst` to show at
-  no port. The mutants check passes at 95%.
-- The locked plan of 100,000 cells is twice the specification's about 50,000 cell instances, so the sign-off size
-  check bounds the block at 150,000 cells rather than 75,000. The block has 51,584 at synthesis and meets both. The
-  item stands in `signoff/pending` as a row of the project's own (`lock:cells`), which the sign-off command does not
-  judge. A `fse:size:cells` row cannot stand there, since the command fails a pending row under which nothing fails. A
-  `--release` run of `fse` with that row present passed (29 checks) on the release build.
+- Five control and general mutants survive, all in the logic that holds a memory clock gate open. Each opens a gate
+  more often and closes none, so they show at no port, as argued in `tb/README.rst`. The mutants check passes at 93.3%
+  and 85%, against 100% and 95% in release 1.0.
+- The memory clock pins toggle in fewer cycles than the plan's rates from the workload set (for a 128x64 count memory
+  15% against 29%). The sign-off power run averages the whole workload run, and the difference was not traced further.
+- The memory clock pins now arrive 1 to 16 ps earlier at FF than in release 1.0, where the review had asked for a few
+  ps. An earlier memory clock adds hold room at the macro inputs, and sign-off hold and setup are met with the figures
+  above.
+- The placed units do not sit quite as the floorplan describes: the solver lies north-east of the die centre and the
+  Chien array north of the centre, as in release 1.0, since no fence holds them. The floorplan picture shows it.
 - The flow's shift-mode hold stage frees `scan_en`, so it repairs the functional and scan paths together, a superset of
   the mode. Sign-off times the mode itself.
 - Chain 15 steps from registers on the core tree to those behind the AXI clock gate without a lockup latch. Its hold is
   timed in shift mode by sign-off and met.
-- The SDC sets no maximum transition on the clock path. The own clock check holds every clock pin to 60 ps.
+- The SDC sets no maximum transition on the clock path. The own clock check holds every pin of the clock trees,
+  buffer inputs included, to 60 ps at every corner.
 - The DRC deck ran on 55 of the die's 273 windows, as the tool chooses for a block of this size.
 - The memories have typical-only timing views and abstract power, so memory timing, drop and power are estimates.
 - The four-state netlist check simulates L and SL cells with their RVT models and no timing. Most `scan_out` bits
   stay unknown after reset in the netlists, since the chains end on datapath flops without reset. The interface
   specification leaves `scan_out` unspecified in functional mode, so the check reports it but does not count it
   (design review, F3).
-- On the updated kit the worst clock pin's slew is 56.5 ps at SS, 3.5 ps inside the 60 ps limit, where the plan
-  expected 5 ps of room. The setup slack there is +6.3 ps.
 - Not run: the hand-off views read back into a chip, flat timing of a chip with eight blocks, and a gate-level
   four-state check with cell timing.
 
@@ -113,7 +164,7 @@ name each view, the run and kit that it comes from, and what the chip needs from
 | `tests/cases/` | directed and workload cases written by the model |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | own checks (floorplan and scan targets, clocks, Vt share, four-state simulation, banned cells, change share), updated kit, make includes |
+| `scripts/` | own checks (floorplan and scan targets, clocks, Vt share, four-state simulation, banned cells, change share), memory clock figures, pictures, updated kit, make includes |
 | `signoff/` | sign-off configurations of `fse` and `fse_eco`, locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 
@@ -134,6 +185,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, which is read in place.
 | `make signoff-fse`, `make signoff-eco` | one level of the above |
 | `make updated-kit` | the updated kit, generated from the installed one into `build/kit_update/` |
 | `make eco` | the kit-update ECO on a copy of the routed database, into `build/fse_eco/` |
+| `make memory-clock-power` | each memory clock pin's power in the sign-off power run |
+| `make memory-clock-arrival` | clock arrival and slew at each memory clock pin, SS and FF, on the sign-off parasitics |
+| `make floorplan-picture` | the README's floorplan picture from the placed database |
 | `make drop-maps` | pictures of the static drop on each rail from the sign-off run's pin voltages |
 | `make views`, `make views-eco` | hand-off views of `fse` and `fse_eco` into `build/views/` (database, GDS, netlists, timing models per corner, abstract, SPEF, SDC) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
