@@ -23,6 +23,7 @@
     "rtl/fse_regfile_128x64.sv",
     "rtl/fse_regfile_64x64.sv",
     "rtl/fse_registers.sv",
+    "rtl/fse_revision.sv",
     "rtl/fse_syndrome.sv"
   ],
   "inc": [],

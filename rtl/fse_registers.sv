@@ -21,7 +21,7 @@ module fse_registers (
   localparam logic [2:0] STATUS_INDEX = 3'd4;
   localparam logic [2:0] SCRATCH_INDEX = 3'd5;
 
-  localparam logic [31:0] IDENTIFIER = 32'h4653_4501;
+  localparam logic [23:0] IDENTIFIER_BASE = 24'h46_5345;
   localparam logic [23:0] INTERVAL_LENGTH_RESET = 24'h01_0000;
 
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value,
@@ -92,14 +92,31 @@ module fse_registers (
     core_in_reset <= !rst_n;
   end
 
+  // REVISION
+  // ID bits 7 to 0 come from tie cells, so that a metal-only revision can change them.
+  logic [7:0] revision;
+
+  fse_revision u_revision (
+    .revision (revision)
+  );
+
+  // CONTROL BIT 1
+  // The bit reads from a kept tie cell beside the revision cells, which gives a metal-only revision a place to
+  // join a new control bit into the read multiplexer.
+  logic control_tie;
+
+  (* keep *) TIELOx1_ASAP7_75t_R u_control_tie (
+    .L (control_tie)
+  );
+
   // READ MULTIPLEXER
   // Indices 6 and 7 are not mapped, and the port answers them without this data.
   always_comb begin
     read_data = '0;
 
     case (register_index)
-      ID_INDEX:              read_data = IDENTIFIER;
-      CONTROL_INDEX:         read_data = {31'b0, cfg_capture_hold};
+      ID_INDEX:              read_data = {IDENTIFIER_BASE, revision};
+      CONTROL_INDEX:         read_data = {30'b0, control_tie, cfg_capture_hold};
       INTERVAL_LENGTH_INDEX: read_data = {8'b0, cfg_interval_length};
       CLEAR_INDEX:           read_data = {27'b0, clear_pending};
       STATUS_INDEX:          read_data = {31'b0, core_in_reset};
