@@ -447,4 +447,12 @@ report_worst_slack -max -digits 1 > $timing
 report_tns -max -digits 1 >> $timing
 report_flavours $timing
 
+# SPARE FLOPS
+# With the tree built, the spare flops take do-not-touch like the other spares.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+
 write_db $build_dir/cts.odb

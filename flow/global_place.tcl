@@ -167,9 +167,14 @@ proc remove_dead_drivers {net} {
 set enable [port_net $scan_enable_port]
 set count [llength $order]
 set report [open $report_dir/scan_chains.txt w]
+# The longer chains come first, so the last chain, which holds the AXI clock's flops, is never longer than the
+# others and can take a spare flop in a metal change.
+set short_length [expr {$count / $scan_chain_count}]
+set long_chains [expr {$count % $scan_chain_count}]
+set last -1
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $count / $scan_chain_count}]
-  set last [expr {($chain + 1) * $count / $scan_chain_count - 1}]
+  set first [expr {$last + 1}]
+  set last [expr {$first + $short_length + ($chain < $long_chains) - 1}]
   set previous [port_net $scan_in_ports\[$chain\]]
   set clocks {}
   foreach inst [lrange $order $first $last] {

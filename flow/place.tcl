@@ -3,7 +3,7 @@ source flow/repair.tcl
 
 # The kit Liberty has timing groups on some output pins, which the timer ignores.
 suppress_message STA 1212
-read_db $build_dir/global_place.odb
+read_db $build_dir/spares.odb
 foreach lib $slow_corner_libs {
   read_liberty $lib
 }

@@ -1,6 +1,6 @@
 # DESIGN
 set design fse
-set build_dir build/$design
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
 set report_dir $build_dir/reports
 
 # KIT
@@ -98,6 +98,8 @@ set scan_stripe_width 5.0
 set scan_enable_port scan_en
 set scan_in_ports scan_in
 set scan_out_ports scan_out
+set spare_pitch 20.0
+set spare_unit_radius 15.0
 
 # CLOCK TREE
 set clock_buffer_vt L

@@ -42,6 +42,7 @@ def role(name):
 die = core = clock = None
 macros = []
 cells = []
+spares = []
 pins = []
 for line in open(dump):
     kind, *fields = line.split()
@@ -57,6 +58,8 @@ for line in open(dump):
         pins.append((fields[0], fields[1], pya.DBox(*map(float, fields[2:]))))
     elif kind == "clock":
         clock = pya.DBox(*map(float, fields)).center()
+    elif kind == "spare":
+        spares.append(pya.DBox(*map(float, fields[1:])))
 
 # LAYERS
 layout = pya.Layout()
@@ -94,6 +97,7 @@ for unit, colour, _ in UNITS:
     add_layer(unit, colour, colour)
 add_layer("macro", 0xf2f2f2, 0x404040, width=2)
 add_layer("die", 0, 0x000000, width=2, hollow=True)
+add_layer("spare", 0, 0xe0006c, width=3, hollow=True)
 add_layer("marks", 0x505050, 0x505050)
 add_layer("labels", 0xffffff, 0xffffff, width=2)
 
@@ -152,6 +156,11 @@ for name, box in macros:
         else:
             label(text, box.center().x, box.center().y - offset, size=size)
 
+# SPARE GROUPS
+# A group is a few microns wide, so it is drawn as a frame 1.5 um outside its cells.
+for box in spares:
+    shapes["spare"].insert(box.enlarged(1.5, 1.5))
+
 # PIN EDGES
 # Pins are drawn as ticks outside the die, coloured by interface.
 interfaces = [
@@ -208,7 +217,7 @@ column_width = (right - left) / columns
 swatch = 3.2
 column = 0
 y = die.bottom - 14.0
-entries = [(unit, text) for unit, _, text in UNITS] + [("macro", "memory")]
+entries = [(unit, text) for unit, _, text in UNITS] + [("macro", "memory"), ("spare", "spare group")]
 for unit, text in entries:
     span = math.ceil((swatch + 4.0 + len(text) * CHARACTER_WIDTH * TEXT_SIZE) / column_width)
     if column + span > columns:

@@ -126,6 +126,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SPARE GROUPS
+set groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_} [$inst getName] -> group]} continue
+  set box [$inst getBBox]
+  if {[dict exists $groups $group]} {
+    lassign [dict get $groups $group] x1 y1 x2 y2
+    dict set groups $group [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  } else {
+    dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {group box} $groups {
+  set values {}
+  foreach value $box {
+    lappend values [format %.3f [ord::dbu_to_microns $value]]
+  }
+  puts $channel "spare $group [join $values]"
+}
+
 # CLOCK ENTRY
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 puts $channel "clock [microns $clock_box]"
