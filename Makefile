@@ -65,7 +65,8 @@ endef
 $(eval $(call openroad_stage,floorplan,floorplan,$(BUILD)/synth.v,))
 $(eval $(call openroad_stage,pdn,pdn,$(BUILD)/floorplan.odb,))
 $(eval $(call openroad_stage,gpl,global_place,$(BUILD)/pdn.odb,$(FUNC_SDC)))
-$(eval $(call openroad_stage,place,place,$(BUILD)/global_place.odb,$(FUNC_SDC) flow/repair.tcl))
+$(eval $(call openroad_stage,spares,spares,$(BUILD)/global_place.odb,$(FUNC_SDC)))
+$(eval $(call openroad_stage,place,place,$(BUILD)/spares.odb,$(FUNC_SDC) flow/repair.tcl))
 $(eval $(call openroad_stage,cts,cts,$(BUILD)/place.odb,$(FUNC_SDC) flow/repair.tcl))
 $(eval $(call openroad_stage,hold,hold,$(BUILD)/cts.odb,$(FUNC_SDC)))
 $(eval $(call openroad_stage,hold-shift,hold_shift,$(BUILD)/hold.odb,$(SHIFT_SDC)))
@@ -122,14 +123,17 @@ drop-maps:
 	done
 
 # SIGN-OFF
-# Both levels, the block on the installed kit and then its kit-update ECO (scripts/eco.mk). Every check runs,
-# and a target fails at the end if any of its checks failed. SIGNOFF_FLAGS=--record renews the levels' rows of
-# runs/signoff.csv. The clock checks read the parasitics of the sign-off run.
+# Three levels: the block on the installed kit, its kit-update ECO (scripts/eco.mk) and revision B in metal on
+# the ECO (scripts/revb_layout.mk). The block's sign-off runs beside the build of the other two, whose sign-offs
+# then run side by side. Every check runs, and a target fails at the end if any of its checks failed.
+# SIGNOFF_FLAGS=--record renews the levels' rows of runs/signoff.csv. The clock checks read the parasitics of the
+# sign-off run.
 .PHONY: signoff signoff-fse
 signoff:
 	status=0; \
-	$(MAKE) signoff-fse || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) $(BUILD)/final.gds $(KIT_UPDATE)/kit_update.log || status=1; \
+	$(MAKE) -k -j2 signoff-fse revb || status=1; \
+	$(MAKE) -k -j2 signoff-eco signoff-revb || status=1; \
 	exit $$status
 
 signoff-fse: $(BUILD)/final.gds
@@ -141,6 +145,7 @@ signoff-fse: $(BUILD)/final.gds
 	$(MAKE) xprop || status=1; \
 	$(MAKE) xprop-netlist || status=1; \
 	$(MAKE) count-banned || status=1; \
+	$(MAKE) spare-report || status=1; \
 	$(MAKE) check-bad-inputs || status=1; \
 	exit $$status
 
@@ -158,10 +163,13 @@ clean:
 include scripts/checks.mk
 include scripts/eco.mk
 include scripts/views.mk
+include scripts/revb.mk
+include scripts/revb_layout.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks on the RTL, the flow through global placement, the early constraint check on the placed
-# database and the floorplan and scan targets. Each signoff run gets its own folder, since a run empties it.
+# database, the floorplan and scan targets, and the design and bench of revision B. Each signoff run gets its own
+# folder, since a run empties it.
 CI_SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
@@ -171,3 +179,5 @@ ci:
 	$(MAKE) gpl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global_place.odb --out build/ci/early -j $(SIGNOFF_JOBS)
 	$(MAKE) check-floorplan
+	$(MAKE) updated-kit revb-source
+	signoff run signoff/$(DESIGN)_revb.toml --only design,bench --out build/ci/revb_function -j $(SIGNOFF_JOBS)

@@ -4,7 +4,7 @@ source flow/settings.tcl
 # written to ECO_SPEF for the repair stage that follows, which reads them rather than extracting, since
 # extraction drops the router's patches from the database.
 set kit_dir build/kit_update
-set eco_dir build/${design}_eco
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/${design}_eco"}]
 set eco_report_dir $eco_dir/reports
 file mkdir $eco_report_dir
 set corner $::env(ECO_CORNER)

@@ -105,11 +105,12 @@ unit-map: $(BUILD)/reports/$(MAP_STAGE)_units.png
 # Any netlist of the block can be given. The final one is written with the final database.
 SCAN := $(BUILD)/scan
 SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_LENGTHS ?= $(BUILD)/reports/scan_chains.txt
 
 .PHONY: scan-flush
 scan-flush: $(if $(filter $(BUILD)/final.v,$(SCAN_NETLIST)),$(BUILD)/final.odb)
 	@mkdir -p $(SCAN)
-	set -o pipefail; scripts/scan_flush --out $(SCAN) --lengths $(BUILD)/reports/scan_chains.txt $(SCAN_NETLIST) \
+	set -o pipefail; scripts/scan_flush --out $(SCAN) --lengths $(SCAN_LENGTHS) $(SCAN_NETLIST) \
 	  | tee $(SCAN)/scan_flush.log
 
 # BANNED CELLS
@@ -150,3 +151,15 @@ memory-clock-arrival: $(BUILD)/final.odb
 	set -o pipefail; for corner in SS FF; do \
 	  CORNER=$$corner ODB=$< SPEF=$(SPEF_DIR)/$$corner.spef $(OPENROAD) scripts/memory_clock_arrival.tcl | grep 'ps slew\|FAIL' || exit 1; \
 	done
+
+# SPARES
+# Spare groups and revision ties of any database of the block (the final one by default), against the list that
+# the global placement stage wrote when it placed them.
+SPARE_ODB ?= $(BUILD)/final.odb
+SPARE_REPORT ?= $(CHECKS)/spares.txt
+
+.PHONY: spare-report
+spare-report: $(if $(filter $(BUILD)/final.odb,$(SPARE_ODB)),$(BUILD)/final.odb)
+	@mkdir -p $(dir $(SPARE_REPORT))
+	set -o pipefail; SPARE_ODB=$(SPARE_ODB) SPARE_LIST=$(BUILD)/reports/spares_placed.txt \
+	  $(OPENROAD) scripts/spare_report.tcl | tee $(SPARE_REPORT)

@@ -101,12 +101,14 @@ eco: $(ECO)/final.odb $(ECO)/final.gds
 # Any pair of databases can be given; the bad input moves one cell in sixteen.
 ECO_SHARE_START ?= $(ECO)/start.odb
 ECO_SHARE_ODB ?= $(ECO)/final.odb
+ECO_SHARE_DIR ?= $(ECO)/checks
+ECO_SHARE_LIMIT ?= 5.0
 
 .PHONY: eco-share eco-share-bad
 eco-share: $(KIT_UPDATE)/kit_update.log $(if $(filter $(ECO)/final.odb,$(ECO_SHARE_ODB)),$(ECO)/final.odb)
-	@mkdir -p $(ECO)/checks
-	set -o pipefail; ECO_START=$(ECO_SHARE_START) ECO_ODB=$(ECO_SHARE_ODB) KIT_LOG=$< \
-	  ECO_SHARE_LIST=$(ECO)/checks/eco_changes.txt $(OPENROAD) scripts/eco_share.tcl | tee $(ECO)/checks/eco_share.log
+	@mkdir -p $(ECO_SHARE_DIR)
+	set -o pipefail; ECO_START=$(ECO_SHARE_START) ECO_ODB=$(ECO_SHARE_ODB) KIT_LOG=$< ECO_SHARE_LIMIT=$(ECO_SHARE_LIMIT) \
+	  ECO_SHARE_LIST=$(ECO_SHARE_DIR)/eco_changes.txt $(OPENROAD) scripts/eco_share.tcl | tee $(ECO_SHARE_DIR)/eco_share.log
 
 eco-share-bad: $(ECO)/start.odb $(KIT_UPDATE)/kit_update.log
 	@mkdir -p $(ECO)/bad
@@ -136,6 +138,7 @@ signoff-eco: $(ECO)/final.gds
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO)/final.v SCAN=$(ECO)/scan || status=1; \
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO)/final.v XPROP_NETLIST_DIR=$(ECO)/xprop || status=1; \
 	$(MAKE) count-banned BANNED_NETLIST=$(ECO)/final.v CHECKS=$(ECO)/checks || status=1; \
+	$(MAKE) spare-report SPARE_ODB=$(ECO)/final.odb SPARE_REPORT=$(ECO)/checks/spares.txt || status=1; \
 	$(MAKE) eco-share || status=1; \
 	$(MAKE) eco-share-bad || status=1; \
 	exit $$status

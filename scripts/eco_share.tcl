@@ -1,4 +1,4 @@
-set share_limit_pct 5.0
+set share_limit_pct [expr {[info exists ::env(ECO_SHARE_LIMIT)] ? $::env(ECO_SHARE_LIMIT) : 5.0}]
 
 proc fail {message} {
   puts "eco_share: FAIL: $message"

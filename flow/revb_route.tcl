@@ -1,0 +1,75 @@
+source flow/settings.tcl
+
+# Detailed route of the nets that revision B joined. No cell moves and the fill stays as it is, so only the nets
+# without wires are routed, in the guides that the incremental global route gave them.
+set revb_dir build/${design}_revb
+set revb_report_dir $revb_dir/reports
+set revb_route_threads 8
+
+read_db $revb_dir/connect.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $trunk_layers -]
+
+# Nets that keep their wires lose their guides, so that track assignment lays no second copy of them.
+set unrouted {}
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getTermCount] < 2} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    continue
+  }
+  lappend unrouted [$net getName]
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+puts "revb_route: [llength $unrouted] nets to route"
+if {[llength $unguided]} {
+  error "[llength $unguided] nets have neither wires nor guides, first [lindex $unguided 0]"
+}
+set channel [open $revb_report_dir/routed_nets.txt w]
+puts $channel [join [lsort $unrouted] \n]
+close $channel
+
+# DETAILED ROUTE
+set_thread_count $revb_route_threads
+detailed_route -output_drc $revb_report_dir/route_drc.rpt -output_maze $revb_dir/logs/route_maze.log \
+  -droute_end_iter 20 -verbose 1
+
+# CHECKS
+check_antennas -report_file $revb_report_dir/route_antennas.txt
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets have no wires, first [lindex $unrouted 0]"
+}
+set violations 0
+if {[file exists $revb_report_dir/route_drc.rpt]} {
+  set channel [open $revb_report_dir/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set report [open $revb_report_dir/route_summary.txt w]
+puts $report "router_violations $violations"
+close $report
+if {$violations} {
+  error "the incremental route left $violations router violations"
+}
+
+# HAND-OFF VIEWS
+write_db $revb_dir/final.odb
+write_def $revb_dir/final.def
+set physical_cells {}
+foreach flavour {L R SL} {
+  foreach master {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend physical_cells ${master}_ASAP7_75t_$flavour
+  }
+}
+write_verilog -remove_cells $physical_cells $revb_dir/final.v
