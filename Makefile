@@ -146,6 +146,7 @@ signoff-fse: $(BUILD)/final.gds
 	$(MAKE) xprop-netlist || status=1; \
 	$(MAKE) count-banned || status=1; \
 	$(MAKE) spare-report || status=1; \
+	$(MAKE) power-window || status=1; \
 	$(MAKE) check-bad-inputs || status=1; \
 	exit $$status
 

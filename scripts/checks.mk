@@ -163,3 +163,9 @@ spare-report: $(if $(filter $(BUILD)/final.odb,$(SPARE_ODB)),$(BUILD)/final.odb)
 	@mkdir -p $(dir $(SPARE_REPORT))
 	set -o pipefail; SPARE_ODB=$(SPARE_ODB) SPARE_LIST=$(BUILD)/reports/spares_placed.txt \
 	  $(OPENROAD) scripts/spare_report.tcl | tee $(SPARE_REPORT)
+
+# POWER WINDOW
+# The [power] window of each configuration must be the one that the bench and case files give today.
+.PHONY: power-window
+power-window:
+	python3 scripts/power_window.py --check signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_revb.toml

@@ -57,3 +57,12 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.54]
 output_ns = [0.0, 0.48]
+
+# POWER WINDOW
+# Power is averaged from the first to the last end mark of the workload case, because the rest of the run reads the
+# case back and plays codewords with one or two errors, which would halve the memory activity. The times are written
+# by scripts/power_window.py.
+[power]
+workload = "test=workload"
+from_ns = 1848.441
+to_ns = 22265.873
