@@ -8,6 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK SLEW
+# The block is closed to a 60 ps slew at every clock pin, so the whole clock path is held to that figure.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Scan shift holds the test enable high, which selects the scan inputs of every flop and forces the AXI clock
 # gate on, so both domains shift on clk.

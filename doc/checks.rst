@@ -37,12 +37,18 @@ none is run. The sign-off command's own timing is the block's timing.
      - One memory turned to S (``tests/cases/bad/floorplan_orient.tcl``)
    * - Scan flush
      - Traces the 16 chains of the final netlist from ``scan_out`` back to ``scan_in`` and shifts a pattern
-       through every chain in Icarus with the kit's cell models; the chains invert on ASAP7.
+       through every chain in Icarus with the kit's cell models. The chains invert on ASAP7. Every flop of the
+       netlist must be on a chain, scan flop or not. The only exception is an unused spare, which is named
+       ``spare_*``, has D, SI and SE tied low and no output connected. Unused spares are counted and set
+       aside, and a spare that a metal change has put to work is held to a chain like any other flop.
      - ``make scan-flush``
-     - One scan input tied to zero (``tests/cases/bad/scan_break.py``)
+     - One scan input tied to zero (``tests/cases/bad/scan_break.py``), and one functional flop taken off its
+       chain with its neighbours joined and its scan input tied low (``tests/cases/bad/scan_off_chain.py``)
    * - Four-state reset
      - A short Icarus simulation of the RTL with four-state flops: no control output is unknown in the 400
-       core cycles after both resets.
+       core cycles after both resets. Every kit cell that the RTL instantiates (today the clock gates and the
+       revision tie cells) is found by name in the RTL files and simulated with its kit model, an LVT or SLVT
+       cell with the RVT model. A cell without a model fails the check.
      - ``make xprop``
      - No reset pulse (``+core_reset_cycles=0 +axi_reset_cycles=0``)
    * - Four-state reset, netlist
@@ -72,3 +78,8 @@ The clock check holds every pin of the tree to 60 ps at every corner, which is s
 command's clock-slew item. The updated kit's timing is run by
 ``signoff run signoff/fse_eco.toml -D database=build/fse/final --only corners,parasitics,slack,clocks,electrical``
 and recorded in ``runs/``.
+
+Both SDC modes set the same 60 ps with ``set_max_transition -clock_path``, so that the limit travels with the
+constraints. OpenSTA reads it without a warning, but on a built tree its slew check takes the pins of a
+propagated clock as data pins and leaves the clock-path limit out. ``report_check_types -max_slew`` therefore
+reports the Liberty data-pin limit only, and the clock check is the one that holds the tree to 60 ps.

@@ -58,7 +58,7 @@ check-vt-eco: $(ECO_ODB)
 # FOUR-STATE RESET
 XPROP := $(BUILD)/xprop
 XPROP_INPUTS := scripts/xprop_check tests/xprop/fse_xprop_tb.sv $(wildcard rtl/*.sv tb/macros/*.sv) \
-  $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)
 
 $(XPROP)/keys/xprop.key: FORCE
 	$(call update_key,$(XPROP_INPUTS),)
