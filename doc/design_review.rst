@@ -2,12 +2,14 @@ Design review
 =============
 
 Findings R1 to R11 are those of the design review of the plan, which read the requirements and the plan before design
-work. A second reading of the plan against the requirements added cases S1 to S3, and a review of the bench after the first
-full sign-off run added F1 and F2, which are gaps in the tests rather than faults of the design. F3 came from the first
-four-state simulation of the routed netlist. G1 and G2 come from the review of the plan for the memory clock gates of
-release 1.1, and G3 and G4 from the review of its RTL plan in the specification, section Memory clock gating, before the
-RTL was written. Each row gives the failing case, the fix that the
-specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+work. A second reading of the plan against the requirements added cases S1 to S3, and a review of the bench after the
+first full sign-off run added F1 and F2, which are gaps in the tests rather than faults of the design. F3 came from the
+first four-state simulation of the routed netlist. G1 and G2 come from the review of the plan for the memory clock gates
+of release 1.1, and G3 and G4 from the review of its RTL plan in the specification, section Memory clock gating, before
+the RTL was written. M1 to M6 come from the review of the plan for the spare cells and the metal-only revision B of
+release 1.2, and N1 to N11 from a review of its implementation (the RTL changes, the spare and revision B scripts and
+their checks). Each row gives the failing case, the fix that the specification now carries, and the bench run or flow
+run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,127 @@ specification now carries, and the bench run or flow run that covers it. Bench r
        each gate's feeding net, its load and slew.
      - ``cts_memory_gates.txt`` of the clock tree stage, ``make check-clocks`` at SS, TT and FF, and hold at FF
        (runs/release_1_1.rst)
+   * - M1
+     - Spare flops with their clock pin tied low are registers that no clock reaches. The timing check on constraints
+       reports each of them at every level, and the placement flow's own constraint check stops. A tied clock pin
+       joined to an ``axi_clk`` leaf in metal later reroutes the leaf and moves the arrival at its other sinks, with
+       6.1 ps of hold slack at FF on the updated kit and no hold buffer allowed.
+     - serious
+     - Only D, SI and SE are tied low. Each spare flop's clock pin joins ``axi_clk`` beside the register file and
+       ``clk`` elsewhere before the tree is built, so the tree, hold repair and sign-off include it and revision B
+       changes data nets only.
+     - ``check_setup`` of the spares stage; the timing check on constraints and hold at FF in ``make signoff`` on every
+       level; the frozen clock tree of ``fse_revb`` (``make signoff-revb``)
+   * - M2
+     - The class register is the ``out_class`` register and feeds the event counters, the interval counts and the
+       capture directory. A class 3 formed where the class is computed is missing from ``MISCORRECTED`` and from the
+       interval's miscorrected count while its lost frames still count, and keeps its capture region as
+       uncorrectable. A registered class 3 in the RTL with an OR after the register in the layout fails equivalence.
+     - serious
+     - The registers and every statistic keep class 1. The port's bit 1 is the class register's bit 1 OR
+       (``UNDETECTED_CLASS`` AND the register's bit 0 AND every ``out_corrected`` bit zero), and the revision B RTL
+       takes exactly this form.
+     - ``+test=undetected``, which reads ``MISCORRECTED``, the interval counts and the directory after each pass;
+       equivalence of ``fse_revb`` (``make signoff-revb``)
+   * - M3
+     - ``UNDETECTED_CLASS`` on a plain DFFHQNx1 spare is a functional flop outside every chain. In shift mode
+       ``scan_en`` opens the ``axi_clk`` gate, so the flop is clocked in every shift cycle and ends each load at an
+       arbitrary value. The detector, the port OR and the ``CONTROL`` gates cannot be tested by scan, and the scan check
+       counts the flop without failing.
+     - serious
+     - Spare flops are SDFHx1, the flow's scan flop, with SI and SE tied low. Revision B stitches the used flop in
+       metal into the nearest ``axi_clk`` link of a shortest chain. The scan flush fails on a flop off every chain that
+       is not an unused spare.
+     - Scan flush of the ``fse_revb`` netlist with its own chain lengths (``make signoff-revb``); the scan flush on
+       ``tests/cases/bad/scan_off_chain.py`` (``make check-bad-inputs``)
+   * - M4
+     - The change needs about twenty cells, not a dozen: decode, hold, reset and read-back for the bit, the zero test
+       and the OR, and two or three buffers on a run of 100 to 150 um from the register file to the outcome registers.
+     - minor
+     - Groups of 13 cells on a 20 um grid, and at least two groups within 15 um of the register file, the outcome
+       registers and the event and interval counters.
+     - ``make spare-report``, which fails on a unit with fewer than two groups within 15 um
+   * - M5
+     - The four-state RTL check loads only the kit's sequential models, so the tie cells of the revision module do not
+       compile.
+     - minor
+     - The check finds every kit cell that the RTL instantiates and simulates it with its kit model, and fails on a
+       cell without one.
+     - ``make xprop`` on the revision A RTL
+   * - M6
+     - Record index i stands for X = alpha^(543 - i). A case that puts the coefficient of x^p at index p gives nonzero
+       syndromes and no class 3, and still passes against the model.
+     - minor
+     - The coefficient of x^p goes to index 543 - p. The model checks that every syndrome of the case is zero and that
+       the mirrored placement is not, and the run fails unless a class 3 outcome leaves with the bit set.
+     - ``+test=undetected`` on the revision B RTL and netlist (``make signoff-revb``)
+   * - N1
+     - Spare flops marked do-not-touch at placement stop the clock tree stage, because OpenROAD refuses pin changes on a
+       do-not-touch instance (ODB-0369, ODB-0370) and the tree stage reconnects every register clock pin.
+     - serious
+     - Spare flops are FIRM from the spares stage and take do-not-touch at the end of the clock tree stage. Gates, ties
+       and tie nets are do-not-touch from the spares stage.
+     - ``make spare-report``, which fails on a spare that is not FIRM and do-not-touch, seen failing on the spares
+       stage's database, where the flops are not yet do-not-touch
+   * - N2
+     - The revision B script edits spare cells, ties and tie nets, which are all do-not-touch.
+     - serious
+     - ``flow/revb.tcl`` clears the flag on exactly the objects that it edits and sets it again before it writes.
+     - ``make spare-report`` on the ``fse_revb`` database (``make signoff-revb``)
+   * - N3
+     - The scan order was cut with the longer chains last, so chain 15, which holds the ``axi_clk`` flops, was always
+       a longest chain, and one more flop there would break the balance of one flop.
+     - serious
+     - The longer chains come first. Chain 15 is a short chain (367 flops against 368), and revision B adds its flop
+       there.
+     - ``scan_chains.txt`` of the placed base; scan flush of the ``fse_revb`` netlist (``make signoff-revb``)
+   * - N4
+     - A flop stitched into a chain in metal needs its SE on a scan-enable net too, and its new SI links get no hold
+       buffer.
+     - serious
+     - The flop takes SE from the scan-enable net of its successor and goes between two ``axi_clk`` flops whose link
+       has no hold buffer, the pair nearest the flop.
+     - Hold in shift mode at FF on the updated kit and the scan flush of ``fse_revb`` (``make signoff-revb``)
+   * - N5
+     - The read-back of ``CONTROL`` bit 1 has no net to join in the synthesized read multiplexer, because the mapper
+       merges a constant 0 away.
+     - serious
+     - Revision A's ``CONTROL`` bit 1 reads a kept TIELOx1 (``u_control_tie``) beside the revision ties, and revision
+       B gives the loads of its net to the new bit. Revision A keeps its function at every port.
+     - ``ID`` and ``CONTROL`` reads of the bench on revision A; equivalence of ``fse_revb`` (``make signoff-revb``)
+   * - N6
+     - The revision B script must map the write logic cell by cell and find the existing nets without relying on names
+       that synthesis and repair may change.
+     - minor
+     - ``flow/revb.tcl`` finds the write strobe, the configuration reset and the data bit from the OA21 and AOI21
+       next-state cells of ``cfg_capture_hold`` and maps the bit onto INVx2, AOI22x1, NOR2x1 with the tie as the
+       reset's complement, and AND2x2. It stops when the structure is not found.
+     - Equivalence of ``fse_revb`` with the patched RTL synthesized again (``make signoff-revb``)
+   * - N7
+     - Hold of the new functional paths gets no repair in a metal change.
+     - minor
+     - The flop is taken from the unused ``axi_clk`` group nearest ``cfg_capture_hold``, and hold at FF in both modes
+       on the updated kit is part of the revision's sign-off.
+     - Hold at FF in ``func`` and ``shift`` (``make signoff-revb``)
+   * - N8
+     - Reusing the kit-update ECO's route script places fill again and fails the frozen base layers.
+     - minor
+     - Revision B has its own route script, ``flow/revb_route.tcl``, with no fill or placement command.
+     - The frozen base layers of ``fse_revb`` and the change share with a limit of zero (``make signoff-revb``)
+   * - N9
+     - The scan flush compares chain lengths with those of the base, which revision B changes by one.
+     - minor
+     - Revision B writes its own chain lengths, and the scan flush of its netlist takes them.
+     - Scan flush of the ``fse_revb`` netlist (``make signoff-revb``)
+   * - N10
+     - An unused spare recognised by name alone lets a used spare flop off every chain pass the scan check.
+     - minor
+     - The scan flush sets a flop aside only when it is named ``spare_*``, has D, SI and SE tied low and has no output
+       connected.
+     - The scan flush on ``tests/cases/bad/scan_off_chain.py`` (``make check-bad-inputs``)
+   * - N11
+     - Equivalence of a layout with about 100 spare flops that synthesis never saw is untested.
+     - minor
+     - The sign-off command's equivalence, RTL and structure checks are run early on the spares stage's database.
+     - The ``equiv``, ``rtl`` and ``structure`` checks of the sign-off command on the spares stage's database, and
+       the same checks in ``make signoff`` on every level

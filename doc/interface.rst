@@ -6,6 +6,9 @@ exact symbol errors of each one as records. The engine decodes each codeword as 
 the east edge, and keeps statistics that software reads over a 32-bit AXI4-Lite port. This document states everything that
 is visible at the ports and registers. The decoder arithmetic is given in the specification (section Decoder arithmetic).
 
+The document describes revision A. Revision B, a metal-only revision, differs in ``ID``, in ``CONTROL`` bit 1 and in
+``out_class`` 3, and each difference is stated where it occurs.
+
 Clocks and resets
 -----------------
 
@@ -119,7 +122,7 @@ Outcomes
      - One cycle for each decoded codeword
    * - ``out_class``
      - 2
-     - 0 corrected, 1 miscorrected, 2 uncorrectable (3 is not used)
+     - 0 corrected, 1 miscorrected, 2 uncorrectable. 3 undetected, in revision B with ``UNDETECTED_CLASS`` set only
    * - ``out_errors``
      - 10
      - N
@@ -158,6 +161,19 @@ The class follows from N and from the solver's register length L and root count:
 
 A codeword with N > 15 and all syndromes zero has L = 0 and no roots, so it is miscorrected with 0 symbols corrected.
 Codewords that fail are the uncorrectable and the miscorrected ones.
+
+Undetected class
+~~~~~~~~~~~~~~~~
+
+In revision A ``out_class`` is never 3. In revision B, while ``CONTROL`` bit 1 (``UNDETECTED_CLASS``) is set, a
+miscorrected codeword with ``out_corrected`` 0 leaves with ``out_class`` 3. These are exactly the codewords with N > 15
+whose syndromes are all zero, whose error pattern is itself a codeword, so a real decoder would see no error in them.
+The port's bit 1 is the class's bit 1 OR (``UNDETECTED_CLASS`` AND the class's bit 0 AND every ``out_corrected`` bit
+zero), and bit 0 is the class's bit 0. An outcome shows the value that the bit holds in its ``out_valid`` cycle.
+
+Only the port changes. Every other outcome field, the counters, the interval counts and the capture directory treat the
+codeword as miscorrected, with class 1, whatever the bit. With the bit clear, revision B behaves as revision A at every
+port and register but ``ID``.
 
 AXI4-Lite port
 --------------
@@ -203,13 +219,16 @@ Register map
      - RO
      - AXI
      - 0x4653_4501
-     - Block identifier
+     - Block identifier. Bits 31 to 8 read 0x46_5345, bits 7 to 0 are the revision: 0x01 in revision A (0x4653_4501),
+       0x02 in revision B (0x4653_4502)
    * - 0x0004
      - ``CONTROL``
      - RW
      - AXI
      - 0
-     - Bit 0 ``CAPTURE_HOLD``. Bits 31 to 1 read zero
+     - Bit 0 ``CAPTURE_HOLD``. Bit 1 is reserved in revision A, reads 0 and ignores writes. In revision B it is
+       ``UNDETECTED_CLASS`` (section Undetected class), written with ``WSTRB[0]`` and read back like bit 0. Bits 31 to 2
+       read zero
    * - 0x0008
      - ``INTERVAL_LENGTH``
      - RW

@@ -227,8 +227,15 @@ since the memories have abstract power). Each pin's share follows its clock's to
      - 2.23
      - 0.030
 
-The rates are about half those that the plan took from the workload set, since the power run averages the whole workload
-run. The memory clock pins arrive 0.8 to 16.1 ps earlier at FF than in release 1.0 (late arrival 169.8 to 183.4 ps, against
+The rates are about half those that the plan took from the workload set, because the release 1.1 power run averaged the
+whole workload run. After the workload set the bench plays codewords with one or two errored symbols under register
+reads and then reads the statistics back, and that lighter tail would halve the memory activity. From release 1.2 the
+sign-off power of every level is averaged over the workload set's traffic alone, from the first end mark
+after the fragment that opens the case to its last end mark, which is the stretch over which the bench measures
+``cycles_per_codeword``. The window stands in the ``[power]`` table of each configuration.
+``scripts/power_window.py`` derives it from a simulation of the workload run and checks that the configurations hold it.
+
+The memory clock pins arrive 0.8 to 16.1 ps earlier at FF than in release 1.0 (late arrival 169.8 to 183.4 ps, against
 176.0 to 194.7 ps), with 32.0 to 33.4 ps of slew at SS.
 
 Clocks and resets
@@ -262,8 +269,8 @@ reset rules and minimum lengths are stated in the interface specification (secti
 cycles) covers the register through which the core sees it.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``clk`` runs at 100 MHz, ``scan_en`` forces the AXI clock gate on, and 16
-chains stitched by placement shift every flop of both domains. ASAP7 scan flops have only an inverted output, so the chains
-invert.
+chains stitched by placement shift every flop of both domains except the unused spare flops (section Spare cells and
+metal-only revisions). ASAP7 scan flops have only an inverted output, so the chains invert.
 
 Timing budgets
 --------------
@@ -303,11 +310,26 @@ release 1.0 from the synthesized area, and the flow now takes it as a setting, s
 Records enter on the west edge. Slot A's three count memories, its capture memory and the codeword histogram stand along the
 south edge of the western half, slot B's four along the north edge. Macros are paired back to back (orientations N and FN)
 so that their pin edges face open channels of at least 10 um with soft placement blockages, room for about five hold buffers
-per input pin. Intake and both syndrome units sit between the macro rows, slot A to the south. The solver is in the centre
-and the Chien array east of it, at a lower placement density, because it is dense XOR logic bound by wiring. Classify, the
-outcome registers and the interval counts sit on the east edge beside the interval memory, which stands against the south edge
-about 20 um from the east edge with its pins facing west. The AXI port and register file are at the north centre with the
-clock gate for ``axi_clk``. Outcomes leave on the east edge, AXI4-Lite uses the north edge and scan the south edge.
+per input pin. The interval memory stands against the south edge about 20 um from the east edge with its pins facing west.
+Outcomes leave on the east edge, AXI4-Lite uses the north edge and scan the south edge.
+
+The units are not fenced. Global placement is timing driven and finds their places from the connections, and only the
+Chien array's cells are padded, which gives that dense, wire-bound XOR logic a lower placement density. The placed units
+follow the data flow (picture in the README, ``make unit-map``):
+
+- Intake and both syndrome units fill the band between the western macro rows, slot A to the south. Records enter there
+  from the west edge, and the two syndrome units are the largest units of the block, so the band reaches east past the
+  die centre.
+- The solver and the Chien array lie as a pair north of that band. The Chien array is north of the die centre and the
+  solver north-east of it, up to the north edge. The solver hands its 16 locator coefficients and the register length to
+  the Chien array, so the two are drawn together. The area south of the centre is taken by the histogram, interval,
+  event-counter and capture logic beside their memories on the south edge, so the pair takes the free area to the north
+  and east, on the way from the syndrome hand-off to classify.
+- Classify and the interval counts sit west of the interval memory. The outcome registers stand on both sides of it,
+  those of the east side next to the outcome pins.
+- The AXI port's address and data registers stand at the north centre by their pins, with the clock gate for
+  ``axi_clk``. The register file is placed south of the die centre, near the statistics units that take its
+  configuration and clear requests and the core-access logic that serves its reads.
 
 ``clk`` enters at the northeast corner. A trunk of placed clock buffers on M6 and M7 carries it to the centre of the register
 mass, west of the die centre, where the tree starts. The ``axi_clk`` gate is fed from a tap of that trunk where it passes the
@@ -372,6 +394,234 @@ still leaves markers, the whole block is routed again in its guides. The GDS is 
 layouts. A script counts the standard cells added, removed, resized or moved against the start, banned ones left out,
 and fails above 5%. The ECO's configuration, ``fse_eco``, keeps the logic, ports, clock tree, pins, outline and the mesh
 on V7 to M9 of the start.
+
+Spare cells and metal-only revisions
+------------------------------------
+
+A late functional change should need new metal masks only. Release 1.1 has no spare cells, and its ``ID`` is a constant
+that synthesis merges into the read logic. From release 1.2 the base layout, revision A, carries spare cells and a
+revision byte that metal can change, and revision B is the first change made that way. There are three levels, and all
+three include the same locked limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Content
+     - Kit
+   * - ``fse``
+     - revision A with spares, built by the flow
+     - installed
+   * - ``fse_eco``
+     - the kit-update ECO of ``fse``
+     - updated
+   * - ``fse_revb``
+     - revision B, a metal-only change of ``fse_eco``
+     - updated
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds what a small late change needs, a register bit with its write, hold and reset logic, a compare or parity
+term, and a buffer for a longer run:
+
+- two SDFHx1 in LVT, the flow's scan flop
+- NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1 and OAI22x1
+- XOR2x1 and XNOR2x1
+- INVx2 and BUFx4
+- one TIELOx1, which holds every input of the group low
+
+The gates and the tie are RVT. A group stands in two rows, the flops with the NAND2, NOR2, AND2 and OR2 in one, the rest
+in the other. No spare is an xp33 cell or an SLVT XOR2 or XNOR2, so every spare exists on the updated kit and a metal
+change can be made on ``fse_eco``.
+
+The spares stage (``flow/spares.tcl``) runs after global placement, once the scan chains are stitched. It puts a group
+at each point of a 20 um grid over the core, in the nearest free place on the rows within 10 um, clear of macros, halos,
+taps and blockages, and leaves out a point without room. Late changes are most likely in the register file, the outcome
+registers and the event and interval counters, so each of these units needs at least two groups within 15 um, and the
+stage adds groups as close to a unit as there is room until it has them. A unit's place is its medoid flop, the flop
+with the least summed distance to the other flops of the unit. The centroid would not do, because the outcome registers
+stand on both sides of the interval memory and their centroid falls on the memory.
+
+The spare report of the placed base lists 49 groups, 48 from the grid and one more beside the interval counters. They
+hold 637 cells and 94.3 um2, 1.19% of the 53,589 standard cells at that stage. Instance names begin with ``spare_`` and
+give the group and the kind (``spare_19_aoi22``), and each group's tie net is ``spare_NN_low``.
+
+Spare flops
+~~~~~~~~~~~
+
+The clock pin of a spare flop joins a clock net before the tree is built: ``axi_clk`` in the groups within 15 um of the
+register file, ``clk`` elsewhere. The tree, hold repair and sign-off then treat the flop as any other register. A clock
+pin tied low would be a register that no clock reaches, which the timing check on constraints reports at every level and
+the spares stage's own ``check_setup`` stops on. A clock pin joined later in metal would reroute a leaf of the tree and
+move the arrival at its other sinks, where hold at FF on the updated kit has a few ps of slack and no hold buffer can be
+added (finding M1 of the design review).
+
+D, SI and SE are tied low, so an unused spare flop loads 0 at every edge in both modes and its open output never
+toggles. The spares are scan flops, because a flop that a revision puts to work must go into a chain. A functional flop
+outside every chain cannot be tested by scan, and one on ``axi_clk`` would be clocked in every shift cycle, since
+``scan_en`` opens the AXI clock gate, and end each load at an arbitrary value (finding M3). In the base the spare flops
+are on no chain. The scan flush sets a flop off every chain aside only when it is an unused spare, which is named
+``spare_*``, has D, SI and SE tied low and has no output connected.
+
+Fixed and do-not-touch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spares stage places every spare FIRM and marks the gates, the ties and the tie nets do-not-touch, so that no later
+stage sizes, moves, buffers or removes them. The flops take do-not-touch at the end of the clock tree stage and not
+before, because OpenROAD refuses pin changes on a do-not-touch instance (ODB-0369, ODB-0370) and the tree stage
+reconnects every register clock pin (finding N1). ``make spare-report`` lists each group with its place, clock and used
+cells and the groups near each unit. It fails on a spare that has moved or changed its master, that is not FIRM and
+do-not-touch, and on a unit with fewer than two groups within 15 um.
+
+Revision byte and CONTROL bit 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` bits 7 to 0 come from ``fse_revision`` (``u_revision`` in the register file). Each bit has a TIEHIx1 and a
+TIELOx1 side by side. The cell that gives the revision's value drives the bit, and the other stays unconnected, so
+moving the bit's loads to the other cell flips it in metal. Because the value comes from a cell output, synthesis cannot
+merge it into the read logic.
+
+``CONTROL`` bit 1 reads a kept TIELOx1 (``u_control_tie``). A bit that reads a constant 0 is merged by the mapper as
+well, and a new register bit would then have no net to join in the read multiplexer (finding N5). A revision that adds
+the bit gives the loads of the tie's net to the new register.
+
+The spares stage places the eight pairs in one row beside the register file, with ``u_control_tie`` at its end, fixed
+and do-not-touch with their nets. Both are RTL changes after freeze, and their function at every port is that of release
+1.1: ``ID`` reads 0x4653_4501 and ``CONTROL`` bit 1 reads 0. The four-state RTL check simulates every kit cell that the
+RTL instantiates with its kit model, the tie cells included (finding M5). The synthesized netlist gains the 17 tie
+cells, and the spares come on top of the synthesized count.
+
+Scan chains
+~~~~~~~~~~~
+
+The global placement stage cuts the scan order into 16 chains with the longer chains first. Chain 15 ends with the AXI
+clock's flops and is never longer than the others, so a revision can add an ``axi_clk`` flop to it and keep the 16
+chains within one flop of each other (finding N3). In the placed base chain 15 has 367 flops against 368 for the
+longest.
+
+Rule for a metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only revision is made on a copy of the final routed database of ``fse_eco``, and the frozen design's RTL, bench,
+model and scripts stay as they are, so that make still rebuilds revision A.
+
+- The functional change is a set of patches in ``eco/`` that make applies to a copy of the RTL, bench, model and case
+  sets. The patched RTL must have exactly the registers of the layout, because equivalence compares the layout with the
+  patched RTL synthesized again, register by register.
+- The layout script joins spare cells, revision ties and the ``CONTROL`` bit 1 tie only. No cell is added, removed,
+  resized or moved, so the change share against the start must be zero. Unused inputs stay on their group's tie.
+- The revision's ``[frozen]`` table keeps the base layers (every cell and fill with its master and place), the ports,
+  the clock tree, the pins, the pin order, the outline and V7 to M9.
+- The script clears do-not-touch on exactly the objects that it edits and sets it again before it writes (finding N2).
+- A used spare flop joins one of the shortest chains. It goes between two flops of its own clock whose link has no hold
+  buffer, the pair nearest the spare, and takes SE from the scan-enable net of its successor (finding N4).
+- Neither the new scan links nor the new functional paths can take a hold buffer, so the spare flop is taken nearest the
+  logic that it extends, and hold at FF in both modes on the updated kit is part of the revision's sign-off (finding
+  N7).
+- The changed nets are routed in their incremental guides by the revision's own route script, which places no cell and
+  no fill, since the kit-update ECO's route would place fill again (finding N8).
+- The revision writes its own chain lengths, and the scan flush of its netlist compares with them (finding N9).
+
+Revision B
+~~~~~~~~~~
+
+A codeword with more than 15 errored symbols whose syndromes are all zero carries an error pattern that is itself a
+codeword. Revision A calls it miscorrected with nothing corrected (L = 0, no roots), while a real decoder sees no error
+in it. Revision B adds ``CONTROL`` bit 1, ``UNDETECTED_CLASS``, written, read back and reset as bit 0. While it is set,
+such a codeword leaves with ``out_class`` 3, undetected. ``ID`` reads 0x4653_4502. With the bit clear, revision B
+behaves as revision A at every port but ``ID``. The port rule is given in the interface specification (section
+Outcomes).
+
+Only the port changes. The outcome registers keep class 1, and that class feeds the event counters, the interval counts
+and the capture directory, so all of them count the codeword as miscorrected, as in revision A. A class 3 formed where
+the class is computed would be missing from ``MISCORRECTED`` and from the interval's miscorrected count while its lost
+frames still counted, and it would keep its capture region as uncorrectable (finding M2). The patched RTL therefore
+forms the port's bit 1 in ``fse.sv``, after the class register, as an OR of the register's bit 1 and the undetected
+term. The path runs from the ``axi_clk`` control flop and the outcome registers to the port, and it must stay inside
+the 480 ps output budget.
+
+The patches are in ``eco/revb/``, and ``make revb-source`` applies them to a copy in ``build/fse_revb/src``. The bench
+run ``+test=undetected`` plays multiples of the generator polynomial (31 errored symbols, the coefficient of x^p at
+record index 543 - p) with the bit clear and set. It fails unless a class 3 outcome leaves with the bit set, and after
+each pass it reads ``MISCORRECTED``, the interval counts and the directory (finding M6).
+
+``flow/revb.tcl`` makes the change in metal on a copy of the ``fse_eco`` database. The register group is the unused
+spare group on ``axi_clk`` nearest the flop of ``CONTROL`` bit 0 (``cfg_capture_hold``), and the two outcome groups are
+the unused groups nearest the flop of ``out_class[1]``. The script finds the existing nets by structure (finding N6).
+The next state of ``cfg_capture_hold`` is an OA21 of its write term and an AOI21 hold term, and the write strobe of
+``CONTROL`` byte 0 (``write_n``, low while it is written) is the one net that both cells share, seen through buffers.
+The hold term's other input is the configuration reset. The written data is the QN of ``access_data[1]``, and the
+outcome registers are found at the inputs of their port buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 48
+
+   * - Function
+     - Cells
+     - Group
+     - Connection
+   * - ``UNDETECTED_CLASS``
+     - SDFHx1 (``flop_a``)
+     - register
+     - D from the AND2, QN is ``cfg_undetected_class_n``
+   * - write select
+     - INVx2
+     - register
+     - ``write_n`` in, its complement out
+   * - write multiplexer
+     - AOI22x1
+     - register
+     - the write select with the complement of the data bit, and ``write_n`` with QN, giving the next value
+   * - reset
+     - NOR2x1
+     - register
+     - the configuration reset and the group's tie, giving the reset's complement
+   * - next state
+     - AND2x2
+     - register
+     - multiplexer and reset complement, to D
+   * - read-back
+     - NAND2x1
+     - register
+     - both inputs on QN, drives every load of ``u_control_tie``'s net
+   * - zero test of ``out_corrected``
+     - NOR2x1, NOR2x1, AND2x2
+     - both outcome groups
+     - bits 0 and 1 in one NOR2, bits 2 and 3 in the other, joined by the AND2
+   * - miscorrected with nothing corrected
+     - NAND2x1
+     - first outcome group
+     - zero test and class bit 0
+   * - enable
+     - OR2x2
+     - first outcome group
+     - ``out_corrected`` bit 4 and the complement of the bit
+   * - port OR
+     - OAI22x1
+     - first outcome group
+     - NAND2 and OR2 on one pair, the QN of class bit 1 on both inputs of the other, drives the port buffer of
+       ``out_class[1]``
+   * - run
+     - BUFx4
+     - unused groups nearest the straight line
+     - one for every full 50 um between the two flops, carrying the bit's complement
+   * - revision 0x02
+     - tie pairs of bits 0 and 1
+     - revision row
+     - loads of bit 0 move from its TIEHIx1 to its TIELOx1, those of bit 1 from its TIELOx1 to its TIEHIx1
+   * - scan
+     - SI and SE of the flop
+     - register
+     - between two ``axi_clk`` flops of chain 15, as above
+
+That is twelve spare cells and the run's buffers. ``make revb`` connects the cells, routes the changed nets and writes
+every pin change with the groups and the chain into ``build/fse_revb/reports/revb_changes.txt``, and the revision's
+chain lengths into ``build/fse_revb/reports/scan_chains.txt``. ``make signoff-revb`` runs the sign-off command with
+``signoff/fse_revb.toml``, whose equivalence compares with ``make revb-synth``, then the clock, threshold, scan flush,
+four-state netlist, banned cell and spare checks on the revision B database and the change share against the start with
+a limit of zero.
 
 Size
 ----

@@ -1,9 +1,8 @@
 source flow/settings.tcl
 
 # Revision B as a change of the metal layers alone, on a copy of the kit-update ECO's routed database. Only spare
-# cells, revision ties and the tie of CONTROL bit 1 are joined: no cell is added, removed, resized or moved. The
-# incremental global route gives every net whose pins change new guides, and flow/revb_route.tcl routes them.
-set kit_dir build/kit_update
+# cells, revision ties and the tie of CONTROL bit 1 are joined: no cell is added, removed, resized or moved. Every
+# net whose pins change loses its wires and gets guides, and flow/revb_route.tcl routes it.
 set revb_dir build/${design}_revb
 set revb_report_dir $revb_dir/reports
 file mkdir $revb_report_dir
@@ -14,15 +13,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set connect_only [expr {[info exists ::env(REVB_CONNECT_ONLY)] && $::env(REVB_CONNECT_ONLY) eq "1"}]
 
+# The routed database keeps no guides, so the changed nets are routed again once the edits are done: their wires go,
+# and a global route gives them guides. Nets that keep their wires lose their guides in the route stage.
 if {!$connect_only} {
-  foreach lib [string map [list $lib_dir/asap7sc7p5t $kit_dir/lib/asap7sc7p5t] $slow_corner_libs] {
-    read_liberty $lib
-  }
-  source $kit_dir/setRC.tcl
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $trunk_layers -]
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  estimate_parasitics -global_routing
-  global_route -start_incremental
 }
 
 # NETLIST HELPERS
@@ -85,10 +80,16 @@ proc logic_driver {net} {
   return [$driver getInst]
 }
 
+set changed_nets {}
+
 proc connect {inst pin net} {
-  global changes
+  global changes changed_nets
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  lappend changed_nets $net
+  if {$old ne "NULL"} {
+    lappend changed_nets $old
+  }
   foreach object [list $inst $net] {
     if {[$object isDoNotTouch]} {
       $object setDoNotTouch 0
@@ -446,7 +447,21 @@ foreach line $changes {
 }
 puts "revb: [llength $changes] pin changes, [dict size $used] spare cells used, chain $chain"
 
+# GLOBAL ROUTE
+set rerouted 0
+foreach net [lsort -unique $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "revb: wires of $rerouted changed nets destroyed"
+set channel [open $revb_report_dir/changed_nets.txt w]
+foreach net [lsort -unique $changed_nets] {
+  puts $channel [$net getName]
+}
+close $channel
 if {!$connect_only} {
-  global_route -end_incremental -congestion_report_file $revb_report_dir/revb_congestion.rpt
+  global_route -congestion_report_file $revb_report_dir/revb_congestion.rpt
 }
 write_db $::env(REVB_OUTPUT)

@@ -10,6 +10,23 @@ read_db $revb_dir/connect.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $trunk_layers -]
 
+# Nets named in the markers of an earlier try (REVB_REROUTE_NETS, one a line) lose their wires too, so that the
+# router can move them. They keep the guides of the global route.
+if {[info exists ::env(REVB_REROUTE_NETS)] && [file isfile $::env(REVB_REROUTE_NETS)]} {
+  set channel [open $::env(REVB_REROUTE_NETS)]
+  foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "revb_route: wires of $name destroyed for a marker of an earlier try"
+    }
+  }
+  close $channel
+}
+
 # Nets that keep their wires lose their guides, so that track assignment lays no second copy of them.
 set unrouted {}
 set unguided {}
@@ -59,7 +76,24 @@ if {[file exists $revb_report_dir/route_drc.rpt]} {
 set report [open $revb_report_dir/route_summary.txt w]
 puts $report "router_violations $violations"
 close $report
+# The signal nets named in the markers are written out for the next try.
 if {$violations} {
+  set channel [open $revb_report_dir/route_drc.rpt]
+  set marker_nets {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      regexp {^net:(.*)$} $source -> source
+      set net [$block findNet $source]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend marker_nets $source
+      }
+    }
+  }
+  close $channel
+  set channel [open $revb_dir/reroute_markers.txt w]
+  puts $channel [join [lsort -unique $marker_nets] \n]
+  close $channel
   error "the incremental route left $violations router violations"
 }
 

@@ -1,7 +1,8 @@
 # REVISION B LAYOUT
 # The kit-update ECO's routed database is copied as the start and revision B is joined in metal on it: spare and
 # revision cells are connected (flow/revb.tcl), the changed nets routed (flow/revb_route.tcl), and the result is
-# timed on the updated kit as the ECO's is.
+# timed on the updated kit as the ECO's is. If the route leaves violations, the nets in its markers lose their wires
+# as well and the route is tried once more from the same start.
 # REVB and REVB_TIME come from scripts/revb.mk.
 
 $(REVB)/keys/start.key: $(ECO)/final.odb FORCE
@@ -24,7 +25,11 @@ $(REVB)/keys/final.key: $(REVB)/connect.odb FORCE
 
 $(REVB)/final.odb: $(REVB)/keys/final.key
 	@mkdir -p $(REVB)/logs
-	$(REVB_TIME) $(OPENROAD) -log $(REVB)/logs/route.log flow/revb_route.tcl
+	@rm -f $(REVB)/reroute_markers.txt
+	$(REVB_TIME) $(OPENROAD) -log $(REVB)/logs/route.log flow/revb_route.tcl || { \
+	  test -s $(REVB)/reroute_markers.txt && \
+	  REVB_REROUTE_NETS=$(REVB)/reroute_markers.txt $(REVB_TIME) $(OPENROAD) -log $(REVB)/logs/route_2.log \
+	    flow/revb_route.tcl; }
 	ECO_DIR=$(REVB) ECO_INPUT=$@ ECO_CORNER=SS ECO_MODE=func ECO_SPEF=$(REVB)/final.spef \
 	  $(OPENROAD) -log $(REVB)/logs/final_SS_func.log flow/eco_timing.tcl
 	ECO_DIR=$(REVB) ECO_INPUT=$@ ECO_CORNER=FF ECO_MODE=func ECO_SPEF=$(REVB)/final_FF.spef \
