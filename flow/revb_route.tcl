@@ -27,6 +27,20 @@ if {[info exists ::env(REVB_REROUTE_NETS)] && [file isfile $::env(REVB_REROUTE_N
   close $channel
 }
 
+# The global route gave guides only to the nets that had lost their wires, so a marker net rerouted here gets its
+# guides from a second global route of every net without wires.
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  puts "revb_route: $unguided nets without wires have no guides, global route again"
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route -congestion_report_file $revb_report_dir/reroute_congestion.rpt
+}
+
 # Nets that keep their wires lose their guides, so that track assignment lays no second copy of them.
 set unrouted {}
 set unguided {}
