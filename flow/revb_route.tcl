@@ -15,6 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $t
 if {[info exists ::env(REVB_REROUTE_NETS)] && [file isfile $::env(REVB_REROUTE_NETS)]} {
   set channel [open $::env(REVB_REROUTE_NETS)]
   foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
+    if {$name eq ""} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "no net $name"

@@ -2,7 +2,7 @@
 # The kit-update ECO's routed database is copied as the start and revision B is joined in metal on it: spare and
 # revision cells are connected (flow/revb.tcl), the changed nets routed (flow/revb_route.tcl), and the result is
 # timed on the updated kit as the ECO's is. If the route leaves violations, the nets in its markers lose their wires
-# as well and the route is tried once more from the same start.
+# as well and the route is tried again from the same start, with the markers of every earlier try, three tries at most.
 # REVB and REVB_TIME come from scripts/revb.mk.
 
 $(REVB)/keys/start.key: $(ECO)/final.odb FORCE
@@ -25,11 +25,16 @@ $(REVB)/keys/final.key: $(REVB)/connect.odb FORCE
 
 $(REVB)/final.odb: $(REVB)/keys/final.key
 	@mkdir -p $(REVB)/logs
-	@rm -f $(REVB)/reroute_markers.txt
-	$(REVB_TIME) $(OPENROAD) -log $(REVB)/logs/route.log flow/revb_route.tcl || { \
-	  test -s $(REVB)/reroute_markers.txt && \
-	  REVB_REROUTE_NETS=$(REVB)/reroute_markers.txt $(REVB_TIME) $(OPENROAD) -log $(REVB)/logs/route_2.log \
-	    flow/revb_route.tcl; }
+	@rm -f $(REVB)/reroute_markers.txt $(REVB)/reroute_nets.txt
+	@touch $(REVB)/reroute_nets.txt
+	for attempt in 1 2 3; do \
+	  if REVB_REROUTE_NETS=$(REVB)/reroute_nets.txt $(REVB_TIME) $(OPENROAD) -log $(REVB)/logs/route_$$attempt.log \
+	      flow/revb_route.tcl; then \
+	    break; \
+	  fi; \
+	  test $$attempt -lt 3 && test -s $(REVB)/reroute_markers.txt || exit 1; \
+	  cat $(REVB)/reroute_markers.txt >> $(REVB)/reroute_nets.txt; \
+	done
 	ECO_DIR=$(REVB) ECO_INPUT=$@ ECO_CORNER=SS ECO_MODE=func ECO_SPEF=$(REVB)/final.spef \
 	  $(OPENROAD) -log $(REVB)/logs/final_SS_func.log flow/eco_timing.tcl
 	ECO_DIR=$(REVB) ECO_INPUT=$@ ECO_CORNER=FF ECO_MODE=func ECO_SPEF=$(REVB)/final_FF.spef \
