@@ -234,6 +234,11 @@ sign-off power of every level is averaged over the workload set's traffic alone,
 after the fragment that opens the case to its last end mark, which is the stretch over which the bench measures
 ``cycles_per_codeword``. The window stands in the ``[power]`` table of each configuration.
 ``scripts/power_window.py`` derives it from a simulation of the workload run and checks that the configurations hold it.
+In the window the memory clock pins toggle at the planned rates (28.7% to 29.3% of cycles for the 128x64 count files,
+3.5% to 3.7% for the 64x64 files, 21.3% for the capture memories, 4.7% for the histogram and 0.14% for the interval
+memory), 6.62 mW for the sixteen pins. The block then draws 61.9 mW (release 1.2 clean run), over the 60 mW goal: the
+standard cells draw 22.0 mW in the window against about 16 mW over the whole run, because the decoder works on every
+codeword of the workload set. The plan's 56 mW scaled only the memory pins.
 
 The memory clock pins arrive 0.8 to 16.1 ps earlier at FF than in release 1.0 (late arrival 169.8 to 183.4 ps, against
 176.0 to 194.7 ps), with 32.0 to 33.4 ps of slew at SS.
@@ -639,3 +644,6 @@ starting utilization the core is 202.6 by 126.6 um, and the die with its 1.08 um
 The release 1.1 netlist has 51,693 cells (5,879 flip-flops) and 7,067 um2 of cell area. The sixteen memory clock gates, their
 OR gates and the merged hold-open flop account for 33 of the 109 new cells. The rest comes from the logic mapper, which maps
 the changed netlist differently throughout. The outline stays that of release 1.0, so the starting utilization is 46.1%.
+
+The release 1.2 netlist has 51,654 cells, the 17 revision and ``CONTROL`` ties among them. The 637 spare cells come on top
+at placement, 1.12% of the 56,866 placed standard cells.

@@ -248,3 +248,43 @@ area. A dash is a figure that the stage does not give.
      - 56,680
      - 8,044
      - release_1_1.rst
+   * - first run 1.2, ``fse`` with spares, working build
+     - GDS, sign-off; power goal 61.9 mW over the workload set
+     - +17.6 (sign-off)
+     - 0.0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 56,866
+     - 8,097
+     - first_run_1_2.rst
+   * - first run 1.2, ECO ``fse_eco`` on the updated kit
+     - ECO, sign-off; power goal pending
+     - +5.3 (sign-off)
+     - 0.0
+     - +8.7 (FF, sign-off)
+     - -
+     - 0
+     - 56,867
+     - -
+     - first_run_1_2.rst
+   * - first run 1.2, revision B ``fse_revb`` in metal on ``fse_eco``
+     - connect, three route tries, timing on the updated kit
+     - +5.8 (ECO timing)
+     - 0.0
+     - +8.7 (FF, ECO timing)
+     - -
+     - 0
+     - 56,867
+     - -
+     - first_run_1_2.rst
+   * - clean run 1.2, ``fse`` on the installed kit (353c338)
+     - GDS, sign-off, SIGNOFF OPEN (power pending)
+     - +17.6 (sign-off)
+     - 0.0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 56,866
+     - 8,097
+     - release_1_2.rst

@@ -1,0 +1,65 @@
+Clean run of release 1.2
+========================
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 353c338, with an empty build folder,
+started at 14:15. Release 1.2 is not declared from it: the power goal is over its limit on every level and stands in
+``signoff/pending``, so the best verdict is SIGNOFF OPEN and ``signoff run --release`` cannot pass.
+
+Commit ac9e37d, which changes only ``flow/revb_route.tcl``, was pulled into the clone while the base was being routed,
+because the first run had shown that the second route try of revision B stops on nets without guides. No input of
+``fse`` or ``fse_eco`` differs between the two commits. The run was stopped during the first route try of revision B at
+16:28, since the make rules that it had read allowed two tries, and the first run needed three (commit f088389).
+``make signoff-eco SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` then ran in the same clone.
+
+Revision A on the installed kit
+-------------------------------
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN fse (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open item is ``power_mw``, 61.919 mW against 60 mW. Every own script passed:
+
+.. code-block:: text
+
+   check_clocks: PASS in func at SS, TT, FF
+   check_clocks: PASS in shift at SS, TT, FF
+   slvt_share 0.00% limit 25.0% PASS
+   scan: PASS: 16 chains, 5879 flops, 98 unused spares set aside (198 s)
+   xprop: PASS: control outputs known in all 400 core cycles after reset
+   count_banned: PASS
+   spares: PASS
+   power_window: signoff/fse.toml: window as derived
+   bad inputs: PASS: every own check failed on its bad input
+
+Every figure of this level equals that of the first run (``runs/first_run_1_2.rst``): setup +17.6 ps at SS, hold
++8.6 ps at FF, 51,654 cells at synthesis, 56,866 placed standard cells, drop 0.52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack, SS / FF (est.)
+     - +21.4 / +248.8 ps
+     - +17.6 / +262.9 ps
+   * - Hold slack, SS / FF (est.)
+     - +23.9 / +6.0 ps
+     - +26.9 / +8.6 ps
+   * - Power, whole workload run / workload set (est.)
+     - 52.8 / 61.9 mW
+     - 52.9 / 61.9 mW
+   * - Static drop, worst rail (est.)
+     - 0.49%
+     - 0.52%
+
+The whole-run power of release 1.2 comes from a power-only run with a copy of the configuration without the window, on
+the first run's database. The window figure of release 1.1 comes from a power-only run on its release database.
