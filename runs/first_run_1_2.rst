@@ -58,3 +58,35 @@ The first detailed route of the 30 changed nets stopped at 9 markers after the f
 twentieth, on spacing to the rails and on nets that kept their wires, ``axi_clk`` among them. The second try with the 16
 marker nets rerouted first stopped on 14 of them without guides, since the global route had given guides only to the
 nets without wires. A second global route in the route stage now gives them guides.
+The third try, run by hand with the marker nets of both earlier tries (17 nets), went from 164 markers to 4 and then
+to none. The make rules now make up to three tries with the markers of every earlier try (f088389). Timed on the
+updated kit, revision B has +5.8 ps of setup at SS and +8.7 ps of hold at FF in both modes. Its sign-off:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 168 s
+   PASS  equiv        6 of 6 items passed, 429 s
+   PASS  gatesim      24 of 24 items passed, 720 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL fse_revb (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The twelve bench runs, the class 3 run among them, passed on the revision B RTL and on both of its netlists, and
+equivalence proved 5,896 register next states against the resynthesized revision B RTL, so the spare flop stands for
+``cfg_undetected_class``. Power is 62.18 mW, as the ECO's.
+
+The sign-off target's own checks of revision B were stopped when the key of the route stage, changed by f088389, made
+make start the route again. The same scripts then ran directly on the signed-off database, and all passed:
+
+.. code-block:: text
+
+   check_clocks: PASS in func at SS, TT, FF
+   check_clocks: PASS in shift at SS, TT, FF
+   slvt_share 0.00% limit 25.0% PASS
+   scan: PASS: 16 chains, 5880 flops, 97 unused spares set aside (187 s)
+   xprop: PASS: control outputs known in all 400 core cycles after reset
+   count_banned: PASS
+   spares: PASS
+   eco_share: 0 changed, 0.00% of the start, limit 0.0% PASS
+
+Insertion is 286.2 ps for ``clk`` and 284.7 ps for ``axi_clk`` at SS, skew 27.7 ps, and the worst tree pin 51.1 ps at
+SS, against 286.2, 284.9, 27.7 and 50.9 ps on ``fse_eco``.

@@ -63,3 +63,37 @@ Every figure of this level equals that of the first run (``runs/first_run_1_2.rs
 
 The whole-run power of release 1.2 comes from a power-only run with a copy of the configuration without the window, on
 the first run's database. The window figure of release 1.1 comes from a power-only run on its release database.
+
+Kit-update ECO on the updated kit
+---------------------------------
+
+.. code-block:: text
+
+   SIGNOFF OPEN fse_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The open item is ``power_mw``, 62.180 mW. The ECO added one buffer (0.002% of the start) and no banned instance was
+found. Setup +5.3 ps at SS, hold +8.7 ps at FF, drop 0.52%, every figure equal to the first run's. Both levels' rows of
+``runs/signoff.csv`` come from this run.
+
+Revision B
+----------
+
+Not built in this run (see above). In the first run's build, with the three-try route of f088389 run by hand for the
+third try, ``signoff run signoff/fse_revb.toml`` gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 130 s
+   PASS  frozen       10 of 10 items passed, 168 s
+   PASS  lvs          7 of 7 items passed, 271 s
+   PASS  equiv        6 of 6 items passed, 429 s
+   PASS  gatesim      24 of 24 items passed, 720 s
+   PASS  drc          3 of 3 items passed, 830 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL fse_revb (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The frozen items (base layers, ports, clock tree, pins, pin order, outline, V7 to M9) report 0 changes each.
+``record`` errs because ``runs/signoff.csv`` has no row for ``fse_revb``, since that run had no ``--record``. Equivalence
+proved 5,896 register next states and 79 outputs against the resynthesized revision B RTL. Setup +5.8 ps at SS, hold
++8.7 ps at FF in both modes, 62.18 mW, no cell added, removed, resized or moved.
+

@@ -5,26 +5,89 @@ symbol errors of every RS(544,514) codeword that the pattern checker deals to it
 would (GF(2^10), t = 15, an inversionless Berlekamp-Massey solver and a Chien search over the 544 positions), reports each
 outcome on the east edge and keeps per-index, per-codeword, interval and failed-codeword statistics that software reads over
 AXI4-Lite. It is one flat block on ASAP7 at 830.08 MHz, about 51,700 cells and ten SRAM macros, each memory clock pin
-behind its own clock gate.
+behind its own clock gate. From release 1.2 the layout carries 49 groups of spare cells and a revision byte that metal can
+change, and revision B, the first metal-only revision, is built as a third level.
 
 ![Floorplan of fse: memories, units, pin edges and clock entry](runs/floorplan.png)
 
-*Placed `fse` of the release 1.1 run (`make floorplan-picture`): the ten memories outlined and named, standard cells
-coloured by unit, the pin edges of each interface and the clock entry at the northeast corner. Synthesis flattens the
-hierarchy, so a cell without a unit in its name takes the unit of the named cell that it feeds, and the colours are an
-attribution rather than exact hierarchy. The routed layout is `runs/route_layout.png`.*
+*Placed `fse` of the first release 1.2 run (`make floorplan-picture`): the ten memories outlined and named, standard
+cells coloured by unit, the 49 spare groups framed, the pin edges of each interface and the clock entry at the northeast
+corner. Synthesis flattens the hierarchy, so a cell without a unit in its name takes the unit of the named cell that it
+feeds, and the colours are an attribution rather than exact hierarchy. The routed layout is `runs/route_layout.png`.*
+
+**Release 1.1 (commit e4db1b5) is the latest release.** Release 1.2 is not declared. Its three levels are built and
+checked, and on each of them every sign-off check and every own script passes except the power goal: with sign-off
+power now averaged over the workload set's traffic alone, `fse` draws 61.9 mW against the 60 mW goal, `fse_eco` and
+`fse_revb` 62.2 mW. The item is listed in `signoff/pending` with its cause, so the best verdict is SIGNOFF OPEN and no
+release run can pass (section Release 1.2 below). `fse_revb` has no row in `runs/signoff.csv` yet, since it was signed
+off only in the first run's build, without `--record`.
 
 **Release 1.1 is commit e4db1b5.** It gates every memory clock pin and changes nothing at the ports. `make signoff` in a
 fresh clone of that commit, with an empty build folder, rebuilt both levels and gave SIGNOFF PASS for each: `fse` on the
 installed kit (28 checks passed) and its kit-update ECO `fse_eco` on the updated kit (29 passed), and
 every own script passed on both (release run, `runs/release_1_1.rst`, 145 minutes). `signoff run --release` then
-passed for both configurations on the same build. The block draws 52.8 mW at the typical corner on the workload,
-against the goal of 60 mW and 85.0 mW in release 1.0.
+passed for both configurations on the same build. The block drew 52.8 mW at the typical corner averaged over the whole
+workload run, against the goal of 60 mW and 85.0 mW in release 1.0. The same database draws 61.9 mW over the workload
+set's traffic alone, the measure of release 1.2.
 
-**Release 1.0 is commit a17f940**, signed off the same way on both levels (`runs/release_1_0.rst`). It stays buildable
-from that commit.
+**Release 1.0 is commit a17f940**, signed off the same way on both levels (`runs/release_1_0.rst`). Both releases stay
+buildable from their commits.
 
 What is open, and what was not run, is listed in the section Open items and what was not run.
+
+## Release 1.2: spare cells and revision B
+
+A production block carries spare cells, so that a late functional change needs new metal masks only. Release 1.2
+gives the base layout, revision A, 49 spare groups and a revision byte that metal can change, and makes the first
+metal-only revision, revision B, on the kit-update database (specification, section Spare cells and metal-only
+revisions; design review M1 to M6 and N1 to N11). The levels are `fse` (revision A with spares, installed kit),
+`fse_eco` (its kit-update ECO, updated kit) and `fse_revb` (revision B in metal on `fse_eco`, updated kit), and all
+three include the same locked limits.
+
+- A group holds two SDFHx1 scan flops, NAND2, NOR2, AND2, OR2, AOI22, OAI22, XOR2, XNOR2, INV, BUF and a TIELO that ties
+  every input low. The spares stage places the groups after global placement on a 20 um grid and beside the register
+  file, the outcome registers and the event and interval counters, fixed and do-not-touch; the spare flops are clocked
+  from the tree of their area, `axi_clk` beside the register file, and are on no chain. `make spare-report` lists the
+  groups and fails on a moved, resized or released spare.
+- `ID` bits 7 to 0 come from eight TIEHIx1/TIELOx1 pairs beside the register file, and `CONTROL` bit 1 reads a kept
+  TIELOx1, so that a revision can join a new bit to the read multiplexer. Both are RTL changes after freeze with the
+  same function at every port; the locked bench passes unchanged on RTL and netlists.
+- Revision B (`eco/revb/`, applied to a copy by `make revb-source`) adds `CONTROL` bit 1 `UNDETECTED_CLASS`: with it set,
+  a codeword whose syndromes are all zero and that revision A calls miscorrected with nothing corrected leaves with
+  `out_class` 3, while every statistic keeps class 1. `ID` reads 0x4653_4502. `make revb` joins 12 spare cells, re-ties
+  two revision bits and the `CONTROL` tie, stitches the used flop into chain 15 and routes the changed nets on a copy of
+  the `fse_eco` database, with no cell added, removed, resized or moved.
+- Sign-off power is averaged from the first to the last end mark of the workload case (`[power]` window, written and
+  checked by `scripts/power_window.py`), because the rest of the workload run is a lighter tail that halved the memory
+  activity. The SDC now holds the clock path to 60 ps in both modes. The scan flush fails on any flop off every chain
+  that is not an unused spare, and the four-state RTL check loads the model of every kit cell in the RTL.
+- The floorplan text now describes where the placer puts the solver (north-east of the centre) and the Chien array
+  (north of the centre), with the data-flow reason; the units are not fenced.
+
+Before and after. The release 1.1 figures come from its release run, those of release 1.2 from the clean run of
+commit 353c338 (`runs/release_1_2.rst`) for `fse` and `fse_eco`, and from the first run of release 1.2
+(`runs/first_run_1_2.rst`) for `fse_revb`; the `fse` and `fse_eco` figures of the two release 1.2 runs are equal. Figures marked (est.) rest on the
+memories' typical-only timing views or abstract power.
+
+| Figure | 1.1 `fse` | 1.2 `fse` | 1.1 `fse_eco` | 1.2 `fse_eco` | 1.2 `fse_revb` |
+|---|---|---|---|---|---|
+| Cells at synthesis | 51,693 | 51,654 | 51,693 | 51,654 | 51,812 (resynthesis for equivalence) |
+| Spare groups, cells, area | - | 49, 637, 94.3 um2 | - | 49, 637, 94.3 um2 | 49, 637, 94.3 um2 |
+| Placed standard cells (spares' share) | 56,679 | 56,866 (1.12%) | 56,680 | 56,867 (1.12%) | 56,867 |
+| Standard-cell area | 8,044 um2 | 8,097 um2 | 8,044 um2 | 8,097 um2 | 8,097 um2 |
+| Setup slack, SS / FF (est.) | +21.4 / +248.8 ps | +17.6 / +262.9 ps | +8.4 / +236.9 ps | +5.3 / +249.5 ps | +5.8 / +249.1 ps |
+| Hold slack, SS / FF (est.) | +23.9 / +6.0 ps | +26.9 / +8.6 ps | +24.1 / +6.1 ps | +27.1 / +8.7 ps | +27.1 / +8.7 ps |
+| `clk` / `axi_clk` insertion max, SS | 282.6 / 285.9 ps | 282.8 / 281.9 ps | 286.4 / 288.6 ps | 286.2 / 284.9 ps | 286.2 / 284.7 ps |
+| Skew, SS | 27.1 ps | 27.1 ps | 26.6 ps | 27.7 ps | 27.7 ps |
+| Worst clock-tree pin slew, SS | 52.5 ps | 50.1 ps | 53.3 ps | 50.9 ps | 51.1 ps |
+| Power over the workload set's traffic, TT (est.) | 61.9 mW | 61.9 mW | 62.2 mW | 62.2 mW | 62.2 mW |
+| Power over the whole workload run, TT (est.) | 52.8 mW | 52.9 mW | 53.0 mW | not run | not run |
+| Static drop, worst rail (est.) | 0.49% | 0.52% (3.7 mV) | 0.49% | 0.52% (3.7 mV) | 0.52% (3.7 mV) |
+| Standard cells changed against the start | - | - | 0.005% (1 added, 2 resized) | 0.002% (1 added) | 0 |
+| Spares used, nets changed, layers touched | - | - | - | - | 12 spare cells, 44 pin changes on 33 nets, 283 nets rerouted (markers included); wires on M2 to M7 only, base layers and V7 to M9 unchanged (frozen) |
+
+The release 1.1 window figures were measured on the release 1.1 database with the release 1.2 configuration; the
+release run of 1.1 reported the whole-run figures.
 
 ## Release 1.1: memory clock gating
 
@@ -128,30 +191,34 @@ name each view, the run and kit that it comes from, and what the chip needs from
 
 ## Open items and what was not run
 
-- Five control and general mutants survive, all in the logic that holds a memory clock gate open. Each opens a gate
-  more often and closes none, so they show at no port, as argued in `tb/README.rst`. The mutants check passes at 93.3%
-  and 85%, against 100% and 95% in release 1.0.
-- The memory clock pins toggle in fewer cycles than the plan's rates from the workload set (for a 128x64 count memory
-  15% against 29%). The sign-off power run averages the whole workload run, and the difference was not traced further.
-- The memory clock pins now arrive 1 to 16 ps earlier at FF than in release 1.0, where the review had asked for a few
-  ps. An earlier memory clock adds hold room at the macro inputs, and sign-off hold and setup are met with the figures
-  above.
-- The placed units do not sit quite as the floorplan describes: the solver lies north-east of the die centre and the
-  Chien array north of the centre, as in release 1.0, since no fence holds them. The floorplan picture shows it.
+- Power: over the workload set's traffic alone the block draws 61.9 mW (`fse`) and 62.2 mW (`fse_eco`) against the
+  60 mW goal, listed in `signoff/pending` for all three levels. The memories take 39.9 mW (32 mW fixed, 6.6 mW of
+  clock pins at the planned rates) and the standard cells 22.0 mW, which is 6 mW more than over the whole run, mostly
+  in the syndrome units, the Chien search and the solver, which work on every codeword of the workload set. The plan's
+  56 mW scaled only the memory pins. No fix has been tried; the larger registers of the decoder run ungated.
+- Release 1.2 is therefore not declared, and no `signoff run --release` was run on it. The clean run at 353c338 signed
+  off `fse` as OPEN and `fse_eco` by `make signoff-eco` in the same build; revision B was built and signed off only in
+  the first run's build (`runs/first_run_1_2.rst`), because the clean run's rules allowed two route tries and revision
+  B needed three.
+- The routes of revision B and of the kit-update ECO leave spacing markers on nets that keep their wires, clock nets
+  among them, which later tries clear by rerouting the marker nets. Revision B rerouted some untouched nets that way
+  (the change record lists the changed nets; the marker nets are in `build/fse_revb/reroute_nets.txt`).
+- The run from the register file to the outcome registers is about 45 um in this floorplan, not the 100 to 150 um of
+  the plan, so revision B uses no spare buffer.
+- OpenSTA does not apply the SDC's clock-path transition limit to a propagated clock, so `report_check_types` does not
+  show it; the own clock check holds every tree pin to 60 ps at every corner.
+- Five control and general mutants survive, all in the logic that holds a memory clock gate open, as argued in
+  `tb/README.rst` (93.3% and 85%).
 - The flow's shift-mode hold stage frees `scan_en`, so it repairs the functional and scan paths together, a superset of
   the mode. Sign-off times the mode itself.
 - Chain 15 steps from registers on the core tree to those behind the AXI clock gate without a lockup latch. Its hold is
-  timed in shift mode by sign-off and met.
-- The SDC sets no maximum transition on the clock path. The own clock check holds every pin of the clock trees,
-  buffer inputs included, to 60 ps at every corner.
+  timed in shift mode by sign-off and met; revision B's flop joins its `axi_clk` part.
 - The DRC deck ran on 55 of the die's 273 windows, as the tool chooses for a block of this size.
 - The memories have typical-only timing views and abstract power, so memory timing, drop and power are estimates.
 - The four-state netlist check simulates L and SL cells with their RVT models and no timing. Most `scan_out` bits
-  stay unknown after reset in the netlists, since the chains end on datapath flops without reset. The interface
-  specification leaves `scan_out` unspecified in functional mode, so the check reports it but does not count it
-  (design review, F3).
-- Not run: the hand-off views read back into a chip, flat timing of a chip with eight blocks, and a gate-level
-  four-state check with cell timing.
+  stay unknown after reset in the netlists (design review, F3).
+- Not run: views of release 1.2 (`make views views-eco views-revb`), the hand-off views read back into a chip, flat
+  timing of a chip with eight blocks, and a gate-level four-state check with cell timing.
 
 ## Layout of the repository
 
@@ -164,8 +231,9 @@ name each view, the run and kit that it comes from, and what the chip needs from
 | `tests/cases/` | directed and workload cases written by the model |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | own checks (floorplan and scan targets, clocks, Vt share, four-state simulation, banned cells, change share), memory clock figures, pictures, updated kit, make includes |
-| `signoff/` | sign-off configurations of `fse` and `fse_eco`, locked limits and the pending list |
+| `scripts/` | own checks (floorplan and scan targets, clocks, Vt share, four-state simulation, banned cells, change share, spares, power window), memory clock figures, pictures, updated kit, make includes |
+| `eco/revb/` | revision B: patches to the RTL, bench, model and case sets |
+| `signoff/` | sign-off configurations of `fse`, `fse_eco` and `fse_revb`, locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -178,18 +246,21 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, which is read in place.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), the flow through global placement, the early constraint check on the placed database and the floorplan and scan check |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), the flow through global placement, the early constraint check on the placed database, the floorplan and scan check, and the design and bench of revision B |
 | `make place` | synthesis, floorplan, power grid, placement and timing repair, with a database after each stage |
 | `make gds` | the whole flow to the routed database, GDS and layout picture |
-| `make signoff` | both levels: the flow to GDS and the sign-off run of `fse`, then the kit-update ECO and the sign-off run of `fse_eco`, each followed by the own checks (clocks, Vt, scan flush, four-state reset on RTL and netlist, banned cells, bad inputs, and for the ECO the change share) |
-| `make signoff-fse`, `make signoff-eco` | one level of the above |
+| `make signoff` | three levels: the flow to GDS and the sign-off run of `fse`, beside it the kit-update ECO and revision B, then the sign-off runs of `fse_eco` and `fse_revb`, each followed by the own checks (clocks, Vt, scan flush, four-state reset on RTL and netlist, banned cells, spares, and for `fse` the power window and bad inputs, for the ECO and revision B the change share) |
+| `make signoff-fse`, `make signoff-eco`, `make signoff-revb` | one level of the above |
+| `make revb-source`, `make revb-synth`, `make revb` | revision B: the patched copy, its synthesis, and the metal-only change on a copy of the ECO database into `build/fse_revb/` |
+| `make spare-report` | spare groups, their places and clocks, the groups near each unit and the revision ties of a database |
+| `make power-window` | checks that every configuration holds the power window that the bench and case files give |
 | `make updated-kit` | the updated kit, generated from the installed one into `build/kit_update/` |
 | `make eco` | the kit-update ECO on a copy of the routed database, into `build/fse_eco/` |
 | `make memory-clock-power` | each memory clock pin's power in the sign-off power run |
 | `make memory-clock-arrival` | clock arrival and slew at each memory clock pin, SS and FF, on the sign-off parasitics |
 | `make floorplan-picture` | the README's floorplan picture from the placed database |
 | `make drop-maps` | pictures of the static drop on each rail from the sign-off run's pin voltages |
-| `make views`, `make views-eco` | hand-off views of `fse` and `fse_eco` into `build/views/` (database, GDS, netlists, timing models per corner, abstract, SPEF, SDC) |
+| `make views`, `make views-eco`, `make views-revb` | hand-off views of each level into `build/views/` (database, GDS, netlists, timing models per corner, abstract, SPEF, SDC) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `.ci/run` installs the host packages and runs `make ci`. A stage reruns when the content of its inputs changes.
