@@ -73,7 +73,19 @@ Kit-update ECO on the updated kit
 
 The open item is ``power_mw``, 62.180 mW. The ECO added one buffer (0.002% of the start) and no banned instance was
 found. Setup +5.3 ps at SS, hold +8.7 ps at FF, drop 0.52%, every figure equal to the first run's. Both levels' rows of
-``runs/signoff.csv`` come from this run.
+``runs/signoff.csv`` come from this run. Every own script passed, and ``make signoff-eco`` exited 0:
+
+.. code-block:: text
+
+   check_clocks: PASS in func at SS, TT, FF
+   check_clocks: PASS in shift at SS, TT, FF
+   slvt_share 0.00% limit 25.0% PASS
+   scan: PASS: 16 chains, 5879 flops, 98 unused spares set aside (140 s)
+   xprop: PASS: control outputs known in all 400 core cycles after reset
+   count_banned: PASS
+   spares: PASS
+   eco_share: 1 changed, 0.00% of the start, limit 5.0% PASS
+   bad inputs: eco_share failed as it must: eco_share: 3511 changed, 6.17% of the start, limit 5.0% FAIL
 
 Revision B
 ----------
