@@ -243,6 +243,102 @@ codeword of the workload set. The plan's 56 mW scaled only the memory pins.
 The memory clock pins arrive 0.8 to 16.1 ps earlier at FF than in release 1.0 (late arrival 169.8 to 183.4 ps, against
 176.0 to 194.7 ps), with 32.0 to 33.4 ps of slew at SS.
 
+Register clock gating
+---------------------
+
+Over the workload set's traffic the block draws 61.9 mW against the 60 mW goal (release 1.2 clean run, section Memory
+clock gating). Of the 29.9 mW that the Liberty views give, 7.8 mW are the 5,977 scan flops and 4.0 mW the clock tree
+(first run of release 1.2, sign-off power split by cell). A flop whose data does not change still draws 1.04 uW from its
+clock pin at the typical corner, as the unused spare flops show, and its share of the leaf net adds about 0.37 uW. In the
+window 3,288 flops change in fewer than 5% of cycles. From release 1.2 the largest of these registers, and the power chain
+of the syndrome units, take their clock through register clock gates.
+
+Rules:
+
+- Each gate is a clock-gate wrapper instance (variant ``REGISTER``, an ICGx8DC in the clock buffers' flavour, which is
+  never resized) and drives at most 20 flops directly, with no buffer behind it: it stands in the tree where a leaf buffer
+  would.
+- A gated register keeps its own enable, reset and data logic in the RTL unchanged. The gate's enable holds in every
+  cycle in which that logic can change the register (a superset), so the register's value in every cycle is that of
+  release 1.1, and nothing changes at any port. The gate only removes edges on which the register would keep its value.
+- A register with a synchronous reset has the reset (``!rst_n``) in its gate's enable. The test enable of every gate is
+  ``scan_en``, so in ``shift`` every gated flop is clocked and the 16 chains shift as before.
+- Each enable is a register output or a few gates after registers. The gate's latch closes at its own clock edge, which
+  comes a leaf buffer's delay ahead of the flops, so the enable paths have almost a full cycle.
+
+Gated registers (the enable named is that of the gate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Gates
+     - Gate enable
+     - Share of window cycles with the gate open
+   * - Power chain of each syndrome unit, stage s: ``even_term[s]``, ``odd_term[s]`` and ``square[s]``
+     - 430 per unit
+     - 29 per unit (terms and square of a stage apart)
+     - ``record_valid`` for stage 0, ``term_valid[s-1]`` for stage s
+     - 62% (records valid)
+   * - Accumulators of each syndrome unit, ``even_sum[s]`` and ``odd_sum[s]``
+     - 300 per unit
+     - 15 per unit
+     - ``!rst_n | close_token[s] | term_valid[s]``
+     - about 62%
+   * - Snapshot ``syndrome[2s]``, ``syndrome[2s+1]`` of each syndrome unit
+     - 300 per unit
+     - 15 per unit
+     - ``snapshot_token[s]``
+     - 2.4% (one cycle a kept codeword)
+   * - Combined syndromes in the decoder
+     - 300
+     - 15
+     - ``a_syndrome_valid``
+     - 2.4%
+   * - Capture directory counts and sequence number of region i
+     - 32 per region, 512
+     - 2 per region, 32
+     - ``!rst_n | region_onehot[i] | outcome_onehot[i] | clear_start``
+     - about 1/16 per region
+   * - Capture held records, slot s, entry k
+     - 20 each, 120
+     - 6
+     - ``stored[s] & fill[s] == k``
+     - under 21%
+   * - Event counters
+     - 32 per counter, 256
+     - 2 per counter, 16
+     - ``!rst_n | clear | amount[i] != 0``
+     - under 3%
+   * - Outcome queue entry k
+     - 30 each, 90
+     - 2 per entry, 6
+     - ``push & write_pointer == k``
+     - 0.8% per entry
+   * - Core response data
+     - 128
+     - 7
+     - ``active & done``
+     - under 1%
+
+In the power chain a stage that holds its term while no record is in it keeps the term's bits still as well, so the GF
+products of the next stage do not switch. In release 1.1 an empty stage took a zero term, and each record after a gap
+switched the products twice. The term of an empty stage is masked by its flag in the accumulators in both releases, so
+the held value is never summed.
+
+Clock tree: the tree builder sees each register gate's clock pin as a sink, as it sees a flop's, and clusters it with
+flops under a leaf buffer. After the tree is built, each register gate is moved to the centre of its flops and its clock
+pin to the net that feeds its leaf buffer, so the gate stands beside the leaf buffers and its flops are clocked about as
+late as theirs. Insertion stays within 350 ps, skew within 80 ps, and slew within 60 ps at every clock pin.
+
+Expected saving: the 1,866 flops behind gates that are closed in over 95% of cycles save about 1.4 uW each (2.5 mW),
+and the 1,460 flops of the power chains and accumulators about 38% of that (0.8 mW). The held terms also save part of the
+product switching in the syndrome units, which is not estimated here. The 195 gates cost about 4 uW each (0.8 mW): each
+clock pin is 6.2 fF and toggles in every cycle. The block should then draw about 59.5 mW in the window, or less by the
+product switching. The figure is an estimate until a run measures it; the memories' part of it rests on their abstract
+power.
+
 Clocks and resets
 -----------------
 

@@ -64,10 +64,38 @@ foreach gate $memory_gates {
   [$gate findITerm CLK] disconnect
 }
 
+# REGISTER CLOCK GATES
+# A register clock gate drives a group of flops directly, in place of a leaf buffer (specification, section Register
+# clock gating). The builder sees its clock pin as a sink and clusters it with flops; after the tree it moves up to
+# the net that feeds its leaf buffer.
+set register_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne $register_gate_master || [lsearch -exact $memory_gates $inst] >= 0} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    error "register clock gate [$inst getName] drives nothing"
+  }
+  set flops 0
+  foreach load [$gated getITerms] {
+    if {[$load getInst] eq $inst} continue
+    if {[[[$load getInst] getMaster] getName] ne $scan_flop_master || [[$load getMTerm] getName] ne "CLK"} {
+      error "register clock gate [$inst getName] drives [[$load getInst] getName], which is not a flop clock pin"
+    }
+    incr flops
+  }
+  if {$flops > $register_gate_flops} {
+    error "register clock gate [$inst getName] drives $flops flops, more than $register_gate_flops"
+  }
+  lappend register_gates $inst
+}
+puts "register clock gates: [llength $register_gates]"
+
 # CLOCK GATE
 set gate_pin ""
 foreach iterm [$clock_net getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $register_gates $inst] < 0} {
     lappend gate_pin $iterm
   }
 }
@@ -225,6 +253,35 @@ proc nearest_feed {feeds x y} {
   }
   return $nearest
 }
+
+# REGISTER GATES UP ONE LEVEL
+# Each register gate leaves the leaf buffer that the builder gave it and takes the net that feeds that buffer, so
+# that its flops are clocked through one cell after that net, as the flops of a leaf buffer are. The gate goes to
+# the centre of its flops.
+set moved_gates 0
+foreach gate_inst $register_gates {
+  set clock_pin [$gate_inst findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set driver [$leaf_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "register clock gate [$gate_inst getName] is not behind a tree buffer"
+  }
+  set feed_net [[[$driver getInst] findITerm A] getNet]
+  set flops {}
+  foreach load [[[$gate_inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] ne $gate_inst} {
+      lappend flops $load
+    }
+  }
+  lassign [centroid $flops] x y
+  $clock_pin disconnect
+  $clock_pin connect $feed_net
+  $gate_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $gate_inst setPlacementStatus PLACED
+  incr moved_gates
+}
+puts "register clock gates: $moved_gates moved to the nets that feed their leaf buffers"
+detailed_placement
 
 # Nets that feed leaf buffers, by tree
 foreach inst [$block getInsts] {

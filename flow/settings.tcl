@@ -104,6 +104,9 @@ set spare_unit_radius 15.0
 # CLOCK TREE
 set clock_buffer_vt L
 set clock_leaf_span 40.0
+# Register clock gates: the cell that the clock-gate wrapper gives them, and the most flops that one drives.
+set register_gate_master ICGx8DC_ASAP7_75t_$clock_buffer_vt
+set register_gate_flops 20
 set clock_feed_slew 50.0
 set trunk_layers {M6 M7}
 

@@ -152,6 +152,7 @@ module fse (
   fse_decoder u_decoder (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .a_valid    (a_valid),
     .a_index    (a_index),
     .a_error    (a_error),
@@ -175,6 +176,7 @@ module fse (
   fse_outcome u_outcome (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .end_valid            (end_valid),
     .end_keep             (end_keep),
     .end_errors           (end_errors),
@@ -327,6 +329,7 @@ module fse (
   fse_event_counters u_event_counters (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .outcome_valid  (outcome_valid),
     .outcome_class  (outcome_class),
     .lost_codeword  (lost_codeword),
@@ -346,6 +349,7 @@ module fse (
   fse_core_access u_core_access (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .axi_reset              (axi_reset),
     .core_request_tag       (core_request_tag),
     .core_request_address   (core_request_address),

@@ -56,8 +56,9 @@ module fse_capture (
 
   // DIRECTORY
   logic [1:0]  region_state [REGIONS];
-  logic [7:0]  region_count [REGIONS][SLOTS];
-  logic [15:0] region_sequence [REGIONS];
+  // Packed, because each region is written under a clock gate of its own.
+  logic [REGIONS-1:0][SLOTS-1:0][7:0] region_count;
+  logic [REGIONS-1:0][15:0]           region_sequence;
 
   // RECORD DELAY
   // Records and end marks are handled one cycle after the allocation that they may cause, so that the allocation
@@ -246,38 +247,89 @@ module fse_capture (
   end
 
   // DIRECTORY UPDATE
+  // The states stay on the core clock. The counts and sequence number of a region take their clock through two register
+  // clock gates that open in every cycle in which the region's entry can change: under reset, while the region is
+  // being written, with its outcome and during a clear (section Register clock gating of the specification).
   always_ff @(posedge clk) begin
     for (int i = 0; i < REGIONS; i++) begin
       if (!rst_n) begin
         region_state[i] <= FREE;
-        region_count[i][0] <= '0;
-        region_count[i][1] <= '0;
-        region_sequence[i] <= '0;
       end else if (region_onehot[i]) begin
         if (early_end) begin
           region_state[i] <= FREE;
-          region_count[i][0] <= '0;
-          region_count[i][1] <= '0;
-          region_sequence[i] <= '0;
         end else begin
           region_state[i] <= OPEN;
-          region_count[i][0] <= record_count_next[0];
-          region_count[i][1] <= record_count_next[1];
-          region_sequence[i] <= delayed_end ? delayed_seq : 16'd0;
         end
       end else if (outcome_onehot[i]) begin
         if (outcome_failed) begin
           region_state[i] <= outcome_class == 2'd1 ? KEPT_MISCORRECTED : KEPT_UNCORRECTABLE;
         end else begin
           region_state[i] <= FREE;
-          region_count[i][0] <= '0;
-          region_count[i][1] <= '0;
-          region_sequence[i] <= '0;
         end
       end else if (clear_start && region_state[i][1]) begin
         region_state[i] <= FREE;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < REGIONS; i++) begin : g_directory
+    logic entry_enable;
+    logic count_clock;
+    logic sequence_clock;
+
+    assign entry_enable = !rst_n || region_onehot[i] || outcome_onehot[i] || clear_start;
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_count_gate (
+      .clock       (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clock (count_clock)
+    );
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_sequence_gate (
+      .clock       (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clock (sequence_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (!rst_n) begin
         region_count[i][0] <= '0;
         region_count[i][1] <= '0;
+      end else if (region_onehot[i]) begin
+        if (early_end) begin
+          region_count[i][0] <= '0;
+          region_count[i][1] <= '0;
+        end else begin
+          region_count[i][0] <= record_count_next[0];
+          region_count[i][1] <= record_count_next[1];
+        end
+      end else if (outcome_onehot[i]) begin
+        if (!outcome_failed) begin
+          region_count[i][0] <= '0;
+          region_count[i][1] <= '0;
+        end
+      end else if (clear_start && region_state[i][1]) begin
+        region_count[i][0] <= '0;
+        region_count[i][1] <= '0;
+      end
+    end
+
+    always_ff @(posedge sequence_clock) begin
+      if (!rst_n) begin
+        region_sequence[i] <= '0;
+      end else if (region_onehot[i]) begin
+        if (early_end) begin
+          region_sequence[i] <= '0;
+        end else begin
+          region_sequence[i] <= delayed_end ? delayed_seq : 16'd0;
+        end
+      end else if (outcome_onehot[i]) begin
+        if (!outcome_failed) begin
+          region_sequence[i] <= '0;
+        end
+      end else if (clear_start && region_state[i][1]) begin
         region_sequence[i] <= '0;
       end
     end
@@ -288,7 +340,7 @@ module fse_capture (
   // held records, which the next codeword can overwrite only at the edge that completes the write.
   logic [1:0]  fill [SLOTS];
   logic [3:0]  word [SLOTS];
-  logic [19:0] held [SLOTS][3];
+  logic [SLOTS-1:0][2:0][19:0] held;  // packed: each entry is written under a clock gate of its own
   logic        stored [SLOTS];
   logic [2:0]  fill_after [SLOTS];
   logic        write_due [SLOTS];
@@ -320,9 +372,29 @@ module fse_capture (
           word[s] <= word[s] + 4'd1;
         end
       end
+    end
+  end
 
-      if (stored[s]) begin
-        held[s][fill[s]] <= delayed_record[s];
+  // The held records of a slot take their clock through one register clock gate an entry, which opens only when a
+  // record is stored there (section Register clock gating of the specification).
+  for (genvar s = 0; s < SLOTS; s++) begin : g_held_slot
+    for (genvar k = 0; k < 3; k++) begin : g_held
+      logic held_enable;
+      logic held_clock;
+
+      assign held_enable = stored[s] && fill[s] == 2'(k);
+
+      fse_clock_gate #(.REGISTER(1'b1)) u_held_gate (
+        .clock       (clk),
+        .enable      (held_enable),
+        .test_enable (scan_en),
+        .gated_clock (held_clock)
+      );
+
+      always_ff @(posedge held_clock) begin
+        if (stored[s] && fill[s] == 2'(k)) begin
+          held[s][k] <= delayed_record[s];
+        end
       end
     end
   end

@@ -2,6 +2,7 @@
 module fse_core_access (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         axi_reset,
   input  logic         core_request_tag,
   input  logic [15:0]  core_request_address,
@@ -150,9 +151,26 @@ module fse_core_access (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active && done) begin
-      core_response_data <= data;
+  // The response data loads once an access. Each 16-bit slice takes its clock through a register clock gate that opens
+  // only then (section Register clock gating of the specification).
+  logic response_enable;
+
+  assign response_enable = active && done;
+
+  for (genvar q = 0; q < 8; q++) begin : g_response
+    logic response_clock;
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_response_gate (
+      .clock       (clk),
+      .enable      (response_enable),
+      .test_enable (scan_en),
+      .gated_clock (response_clock)
+    );
+
+    always_ff @(posedge response_clock) begin
+      if (active && done) begin
+        core_response_data[16*q +: 16] <= data[16*q +: 16];
+      end
     end
   end
 

@@ -6,6 +6,7 @@ module fse_decoder
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       a_valid,
   input  logic [9:0] a_index,
   input  logic [9:0] a_error,
@@ -27,6 +28,7 @@ module fse_decoder
   fse_syndrome u_syndrome_a (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .record_valid   (a_valid),
     .record_index   (a_index),
     .record_error   (a_error),
@@ -39,6 +41,7 @@ module fse_decoder
   fse_syndrome u_syndrome_b (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .record_valid   (b_valid),
     .record_index   (b_index),
     .record_error   (b_error),
@@ -60,9 +63,23 @@ module fse_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_syndrome_valid) begin
-      combined <= a_syndrome ^ b_syndrome;
+  // The combined syndromes load once a kept codeword. Each pair takes its clock through a register clock gate that
+  // opens only then (section Register clock gating of the specification).
+  for (genvar p = 0; p < SYNDROMES / 2; p++) begin : g_combined
+    logic combined_clock;
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_combined_gate (
+      .clock       (clk),
+      .enable      (a_syndrome_valid),
+      .test_enable (scan_en),
+      .gated_clock (combined_clock)
+    );
+
+    always_ff @(posedge combined_clock) begin
+      if (a_syndrome_valid) begin
+        combined[2*p] <= a_syndrome[2*p] ^ b_syndrome[2*p];
+        combined[2*p+1] <= a_syndrome[2*p+1] ^ b_syndrome[2*p+1];
+      end
     end
   end
 

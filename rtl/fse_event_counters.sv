@@ -2,6 +2,7 @@
 module fse_event_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        outcome_valid,
   input  logic [1:0]  outcome_class,
   input  logic        lost_codeword,
@@ -47,18 +48,49 @@ module fse_event_counters (
   end
 
   // COUNTERS
-  logic [31:0] count [COUNTERS];
+  // Each half of a counter takes its clock through a register clock gate that opens in every cycle in which the
+  // counter can change: under reset, during the clear and with a nonzero amount (section Register clock gating of the
+  // specification).
+  logic [COUNTERS-1:0][31:0] count;  // packed: each counter is written under clock gates of its own
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [32:0] sum;
+    logic [31:0] next;
+    logic        count_enable;
+    logic        low_clock;
+    logic        high_clock;
 
     assign sum = {1'b0, count[i]} + 33'(amount[i]);
+    assign next = sum[31:0] | {32{sum[32]}};
+    assign count_enable = !rst_n || clear || amount[i] != 2'd0;
 
-    always_ff @(posedge clk) begin
+    fse_clock_gate #(.REGISTER(1'b1)) u_low_gate (
+      .clock       (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gated_clock (low_clock)
+    );
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_high_gate (
+      .clock       (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gated_clock (high_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
       if (!rst_n || clear) begin
-        count[i] <= '0;
+        count[i][15:0] <= '0;
       end else begin
-        count[i] <= sum[31:0] | {32{sum[32]}};
+        count[i][15:0] <= next[15:0];
+      end
+    end
+
+    always_ff @(posedge high_clock) begin
+      if (!rst_n || clear) begin
+        count[i][31:16] <= '0;
+      end else begin
+        count[i][31:16] <= next[31:16];
       end
     end
   end

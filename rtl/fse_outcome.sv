@@ -2,6 +2,7 @@
 module fse_outcome (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        end_valid,
   input  logic        end_keep,
   input  logic [9:0]  end_errors,
@@ -31,7 +32,7 @@ module fse_outcome (
   localparam logic [1:0] UNCORRECTABLE = 2'd2;
 
   // CODEWORD QUEUE
-  logic [29:0] queue [DEPTH];     // errors, frame starts, sequence number
+  logic [DEPTH-1:0][29:0] queue;  // errors, frame starts, sequence number; packed, one clock gate an entry
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic        push;
@@ -57,9 +58,39 @@ module fse_outcome (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_pointer] <= {end_errors, end_frame_starts, end_seq};
+  // Each entry takes its clock through two register clock gates that open only when the entry is written (section
+  // Register clock gating of the specification).
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_enable;
+    logic count_clock;
+    logic seq_clock;
+
+    assign entry_enable = push && write_pointer == 2'(k);
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_count_gate (
+      .clock       (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clock (count_clock)
+    );
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_seq_gate (
+      .clock       (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clock (seq_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (push && write_pointer == 2'(k)) begin
+        queue[k][29:16] <= {end_errors, end_frame_starts};
+      end
+    end
+
+    always_ff @(posedge seq_clock) begin
+      if (push && write_pointer == 2'(k)) begin
+        queue[k][15:0] <= end_seq;
+      end
     end
   end
 

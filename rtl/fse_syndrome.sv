@@ -4,6 +4,7 @@ module fse_syndrome
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  record_valid,
   input  logic [9:0]                            record_index,
   input  logic [9:0]                            record_error,
@@ -26,20 +27,59 @@ module fse_syndrome
   assign locator = LOCATOR[record_index*SYMBOL_BITS +: SYMBOL_BITS];
 
   // POWER CHAIN
-  gf_t even_term [STAGES];  // e * X^(2s)
-  gf_t odd_term [STAGES];   // e * X^(2s+1)
-  gf_t square [STAGES-1];   // X^2
+  // Each stage takes its clock through register clock gates that open only when a record moves into it (section
+  // Register clock gating of the specification). An empty stage keeps the terms of an earlier record, so the products
+  // of the next stage do not switch, and its flag masks those terms out of the accumulators.
+  // The arrays are packed, because each stage is written under clock gates of its own.
+  gf_t [STAGES-1:0] even_term;  // e * X^(2s)
+  gf_t [STAGES-1:0] odd_term;   // e * X^(2s+1)
+  gf_t [STAGES-2:0] square;     // X^2
+  logic [STAGES-1:0] term_valid;
+  logic [STAGES-1:0] stage_enable;
 
-  always_ff @(posedge clk) begin
-    even_term[0] <= error_value;
-    odd_term[0] <= gf_mul(error_value, locator);
-    square[0] <= gf_square(locator);
-    for (int s = 1; s < STAGES; s++) begin
-      even_term[s] <= gf_mul(even_term[s-1], square[s-1]);
-      odd_term[s] <= gf_mul(odd_term[s-1], square[s-1]);
+  assign stage_enable = {term_valid[STAGES-2:0], record_valid};
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_chain
+    logic term_clock;
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_term_gate (
+      .clock       (clk),
+      .enable      (stage_enable[s]),
+      .test_enable (scan_en),
+      .gated_clock (term_clock)
+    );
+
+    if (s == 0) begin : g_first
+      always_ff @(posedge term_clock) begin
+        even_term[s] <= error_value;
+        odd_term[s] <= gf_mul(error_value, locator);
+      end
+    end else begin : g_next
+      always_ff @(posedge term_clock) begin
+        even_term[s] <= gf_mul(even_term[s-1], square[s-1]);
+        odd_term[s] <= gf_mul(odd_term[s-1], square[s-1]);
+      end
     end
-    for (int s = 1; s < STAGES - 1; s++) begin
-      square[s] <= square[s-1];
+
+    if (s < STAGES - 1) begin : g_square
+      logic square_clock;
+
+      fse_clock_gate #(.REGISTER(1'b1)) u_square_gate (
+        .clock       (clk),
+        .enable      (stage_enable[s]),
+        .test_enable (scan_en),
+        .gated_clock (square_clock)
+      );
+
+      if (s == 0) begin : g_first
+        always_ff @(posedge square_clock) begin
+          square[s] <= gf_square(locator);
+        end
+      end else begin : g_next
+        always_ff @(posedge square_clock) begin
+          square[s] <= square[s-1];
+        end
+      end
     end
   end
 
@@ -48,7 +88,6 @@ module fse_syndrome
   // reset shorter than the chain never reach an accumulator.
   logic [STAGES-1:0] close_token;
   logic [STAGES-1:0] snapshot_token;
-  logic [STAGES-1:0] term_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,12 +115,25 @@ module fse_syndrome
 
   // ACCUMULATORS
   // A token closes the pair of accumulators that it passes, so records of the next codeword, which can
-  // follow in the very next cycle, start from zero.
-  gf_t even_sum [STAGES];
-  gf_t odd_sum [STAGES];
+  // follow in the very next cycle, start from zero. The gate of a pair opens in every cycle in which the pair can
+  // change: under reset, with a token and with a record in the stage.
+  gf_t [STAGES-1:0] even_sum;
+  gf_t [STAGES-1:0] odd_sum;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGES; s++) begin
+  for (genvar s = 0; s < STAGES; s++) begin : g_accumulator
+    logic sum_enable;
+    logic sum_clock;
+
+    assign sum_enable = !rst_n || close_token[s] || term_valid[s];
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_sum_gate (
+      .clock       (clk),
+      .enable      (sum_enable),
+      .test_enable (scan_en),
+      .gated_clock (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock) begin
       if (!rst_n || close_token[s]) begin
         even_sum[s] <= '0;
         odd_sum[s] <= '0;
@@ -93,8 +145,18 @@ module fse_syndrome
   end
 
   // SNAPSHOT
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGES; s++) begin
+  // The gate of a pair of syndromes opens only with the token that loads them.
+  for (genvar s = 0; s < STAGES; s++) begin : g_snapshot
+    logic snapshot_clock;
+
+    fse_clock_gate #(.REGISTER(1'b1)) u_snapshot_gate (
+      .clock       (clk),
+      .enable      (snapshot_token[s]),
+      .test_enable (scan_en),
+      .gated_clock (snapshot_clock)
+    );
+
+    always_ff @(posedge snapshot_clock) begin
       if (snapshot_token[s]) begin
         syndrome[2*s] <= even_sum[s] ^ even_live[s];
         syndrome[2*s+1] <= odd_sum[s] ^ odd_live[s];
