@@ -8,7 +8,8 @@ first four-state simulation of the routed netlist. G1 and G2 come from the revie
 of release 1.1, and G3 and G4 from the review of its RTL plan in the specification, section Memory clock gating, before
 the RTL was written. M1 to M6 come from the review of the plan for the spare cells and the metal-only revision B of
 release 1.2, and N1 to N11 from a review of its implementation (the RTL changes, the spare and revision B scripts and
-their checks). Each row gives the failing case, the fix that the specification now carries, and the bench run or flow
+their checks). P1 to P6 come from the review of the plan for the register clock gates of release 1.2 (specification,
+section Register clock gating), read against the RTL of release 1.2 before the gates and the first tree script. Each row gives the failing case, the fix that the specification now carries, and the bench run or flow
 run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -298,3 +299,44 @@ run that covers it. Bench runs are named by their plusargs.
      - The sign-off command's equivalence, RTL and structure checks are run early on the spares stage's database.
      - The ``equiv``, ``rtl`` and ``structure`` checks of the sign-off command on the spares stage's database, and
        the same checks in ``make signoff`` on every level
+   * - P1
+     - Hung on the nets that feed the leaf buffers, the gates' 5.8 fF clock pins load one feeding net with up to 20
+       gates (43 to 130 fF); with a BUFx24 driver three such nets stay over 60 ps at SS, and gated areas clock 25 to
+       40 ps late.
+     - serious
+     - The gates come off the clock before the tree, their flops go onto it, and after the tree each gate takes back
+       its flops and hangs on the leaf net that clocked most of them; its clock pin replaces theirs. A leaf net whose
+       worst clock pin is over 50 ps at SS gets a stronger driver.
+     - Second trial's tree (flow estimate at SS: spread 72 ps, no leaf net over 50 ps); the own clock check and the
+       sign-off clocks check on every level
+   * - P2
+     - ``!rst_n`` from the port reaches 78 gate enables, whose setup at SS is 85 to 100 ps against 20 to 30 ps for a
+       flop; release 1.2 has only +49.9 ps from ``rst_n`` to a capture directory flop.
+     - serious
+     - No change to the enables: in the chosen tree a gate is clocked with the leaf net, not a level earlier, and the
+       flow times and repairs the gating checks. The rule in the specification now names ``!rst_n`` and its budget.
+     - Second trial's tree: worst gate enable path ``rst_n`` to an accumulator gate, +30.9 ps at SS (flow estimate);
+       sign-off setup at every corner
+   * - P3
+     - The power estimate's margin (about 0.5 mW) is smaller than the items that it leaves out (wire to the gates,
+       extra drivers).
+     - minor
+     - The specification gives the figure as a range and an estimate; the run's figure replaces it.
+     - Sign-off power over the workload window (``make signoff``)
+   * - P4
+     - The table's counts disagree: 440 flops per power chain (430 only where synthesis merged stage 0 with a capture
+       register), gate totals of 195, 200 and 201, and a set of 1,866 flops that matches no rows.
+     - minor
+     - Counts corrected: 440 per chain, 201 gates (synthesis summary), 2,006 flops behind gates closed in over 94% of
+       cycles.
+     - Synthesis summary (``clock_gates``) and the flow's count of register gates in the tree stage's log
+   * - P5
+     - An idle stage of the power chain took whatever the error bus carried, not a zero term.
+     - minor
+     - Text corrected.
+     - None needed (wording)
+   * - P6
+     - A leaf buffer whose cluster loses all its flops to gates is left driving nothing.
+     - minor
+     - The tree stage removes every leaf buffer left without load and logs the count.
+     - Tree stage log (13 removed in the second trial)

@@ -256,15 +256,18 @@ of the syndrome units, take their clock through register clock gates.
 Rules:
 
 - Each gate is a clock-gate wrapper instance (variant ``REGISTER``, an ICGx8DC in the clock buffers' flavour, which is
-  never resized) and drives at most 20 flops directly, with no buffer behind it: it stands in the tree where a leaf buffer
-  would.
+  never resized) and drives at most 20 flops directly, with no buffer behind it. Into 23 fF it gives 37 ps of slew and
+  32 ps of delay at SS (kit Liberty).
 - A gated register keeps its own enable, reset and data logic in the RTL unchanged. The gate's enable holds in every
   cycle in which that logic can change the register (a superset), so the register's value in every cycle is that of
   release 1.1, and nothing changes at any port. The gate only removes edges on which the register would keep its value.
 - A register with a synchronous reset has the reset (``!rst_n``) in its gate's enable. The test enable of every gate is
   ``scan_en``, so in ``shift`` every gated flop is clocked and the 16 chains shift as before.
-- Each enable is a register output or a few gates after registers. The gate's latch closes at its own clock edge, which
-  comes a leaf buffer's delay ahead of the flops, so the enable paths have almost a full cycle.
+- Each enable is a register output or a few gates after registers, or includes ``!rst_n``, which comes from the port
+  with the reset's input budget. The gate's latch closes at its own clock edge, which comes one gate delay ahead of its
+  flops, and the ICGx8DC needs its enable about 88 ps ahead of that edge at SS, against 20 to 30 ps for a flop. The
+  enables are timed by sign-off as clock-gating setup checks at every corner; in the first trial's tree the worst was a
+  path from ``rst_n`` to an accumulator gate with +30.9 ps at SS (flow estimate after the tree).
 
 Gated registers (the enable named is that of the gate):
 
@@ -277,7 +280,7 @@ Gated registers (the enable named is that of the gate):
      - Gate enable
      - Share of window cycles with the gate open
    * - Power chain of each syndrome unit, stage s: ``even_term[s]``, ``odd_term[s]`` and ``square[s]``
-     - 430 per unit
+     - 440 per unit
      - 29 per unit (terms and square of a stage apart)
      - ``record_valid`` for stage 0, ``term_valid[s-1]`` for stage s
      - 62% (records valid)
@@ -318,26 +321,33 @@ Gated registers (the enable named is that of the gate):
      - 0.8% per entry
    * - Core response data
      - 128
-     - 7
+     - 8 of 16 bits
      - ``active & done``
      - under 1%
 
 In the power chain a stage that holds its term while no record is in it keeps the term's bits still as well, so the GF
-products of the next stage do not switch. In release 1.1 an empty stage took a zero term, and each record after a gap
-switched the products twice. The term of an empty stage is masked by its flag in the accumulators in both releases, so
+products of the next stage do not switch. In release 1.1 an empty stage took whatever the error and index buses carried
+in that cycle, since the intake loads them from the port in every cycle, so the products switched on idle cycles too. The term of an empty stage is masked by its flag in the accumulators in both releases, so
 the held value is never summed.
 
-Clock tree: the tree builder sees each register gate's clock pin as a sink, as it sees a flop's, and clusters it with
-flops under a leaf buffer. After the tree is built, each register gate is moved to the centre of its flops and its clock
-pin to the net that feeds its leaf buffer, so the gate stands beside the leaf buffers and its flops are clocked about as
-late as theirs. Insertion stays within 350 ps, skew within 80 ps, and slew within 60 ps at every clock pin.
+Clock tree: left as sinks, the gates get a tree of their own from the builder, clustered four to a buffer and not
+balanced against the flops; in the first trial their flops came 25 ps ahead of the rest on average and the core tree's
+leaves spread over 83 ps. Hung on the nets that feed the leaf buffers instead, the gates' 5.8 fF clock pins (2.3 fF for
+a leaf buffer's input) would load a feeding net with up to 20 gates. So the gates come off the clock before the tree is
+built and their flops go straight onto it: the builder balances every flop as it did before the gates. After the tree,
+each gate takes back its flops and hangs on the leaf net that clocked most of them, beside them at their centre. The
+leaf net's load changes little, since the gate's clock pin replaces the clock pins of the flops that it takes, and the
+gated flops are clocked one gate delay after the other flops of that leaf. A leaf buffer left with no load is removed.
+In the second trial's tree (flow estimate at SS) the flops behind gates arrived 23 ps after the others on average, the
+spread over all flops of ``clk`` was 72 ps against 60 ps before the gates, and setup slack after the tree's repair was
++10.7 ps. Insertion stays within 350 ps, skew within 80 ps, and slew within 60 ps at every clock pin.
 
-Expected saving: the 1,866 flops behind gates that are closed in over 95% of cycles save about 1.4 uW each (2.5 mW),
-and the 1,460 flops of the power chains and accumulators about 38% of that (0.8 mW). The held terms also save part of the
-product switching in the syndrome units, which is not estimated here. The 195 gates cost about 4 uW each (0.8 mW): each
-clock pin is 6.2 fF and toggles in every cycle. The block should then draw about 59.5 mW in the window, or less by the
-product switching. The figure is an estimate until a run measures it; the memories' part of it rests on their abstract
-power.
+Expected saving: the 2,006 flops behind gates that are closed in over 94% of cycles save about 1.4 uW each (2.7 mW),
+and the 1,480 flops of the power chains and accumulators about 38% of that (0.8 mW). The held terms also save part of the
+product switching in the syndrome units, which is not estimated here. The 201 gates cost about 4 uW each (0.8 mW): each
+clock pin is 5.8 fF and toggles in every cycle. The block should then draw about 59 to 59.5 mW in the window, or less by
+the product switching. The figure is an estimate until a run measures it; the memories' part of it rests on their
+abstract power.
 
 Clocks and resets
 -----------------

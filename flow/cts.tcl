@@ -66,36 +66,47 @@ foreach gate $memory_gates {
 
 # REGISTER CLOCK GATES
 # A register clock gate drives a group of flops directly, in place of a leaf buffer (specification, section Register
-# clock gating). The builder sees its clock pin as a sink and clusters it with flops; after the tree it moves up to
-# the net that feeds its leaf buffer.
+# clock gating). Left as sinks, the gates get a tree of their own from the builder, which in the first trial clocked
+# their flops 25 ps ahead of the rest on average and spread the core tree's leaves over 83 ps. So the gates come off the
+# clock before the tree is built, and their flops go straight onto it, so that the builder balances every flop as it
+# did before the gates. After the tree each gate takes back its flops and hangs on the leaf net that clocked most of
+# them.
 set register_gates {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ne $register_gate_master || [lsearch -exact $memory_gates $inst] >= 0} continue
+  if {[[$inst getMaster] getName] ne $register_gate_master} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} {
     error "register clock gate [$inst getName] drives nothing"
   }
-  set flops 0
+  set flops {}
   foreach load [$gated getITerms] {
     if {[$load getInst] eq $inst} continue
     if {[[[$load getInst] getMaster] getName] ne $scan_flop_master || [[$load getMTerm] getName] ne "CLK"} {
       error "register clock gate [$inst getName] drives [[$load getInst] getName], which is not a flop clock pin"
     }
-    incr flops
+    lappend flops $load
   }
-  if {$flops > $register_gate_flops} {
-    error "register clock gate [$inst getName] drives $flops flops, more than $register_gate_flops"
+  if {[llength $flops] == 0 || [llength $flops] > $register_gate_flops} {
+    error "register clock gate [$inst getName] drives [llength $flops] flops, not 1 to $register_gate_flops"
   }
-  lappend register_gates $inst
+  lappend register_gates [list $inst $gated $flops]
 }
-puts "register clock gates: [llength $register_gates]"
+foreach entry $register_gates {
+  lassign $entry inst gated flops
+  [$inst findITerm CLK] disconnect
+  foreach load $flops {
+    $load disconnect
+    $load connect $clock_net
+  }
+}
+puts "register clock gates: [llength $register_gates] taken off the clock with their flops"
 
 # CLOCK GATE
 set gate_pin ""
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $register_gates $inst] < 0} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gate_pin $iterm
   }
 }
@@ -254,35 +265,6 @@ proc nearest_feed {feeds x y} {
   return $nearest
 }
 
-# REGISTER GATES UP ONE LEVEL
-# Each register gate leaves the leaf buffer that the builder gave it and takes the net that feeds that buffer, so
-# that its flops are clocked through one cell after that net, as the flops of a leaf buffer are. The gate goes to
-# the centre of its flops.
-set moved_gates 0
-foreach gate_inst $register_gates {
-  set clock_pin [$gate_inst findITerm CLK]
-  set leaf_net [$clock_pin getNet]
-  set driver [$leaf_net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    error "register clock gate [$gate_inst getName] is not behind a tree buffer"
-  }
-  set feed_net [[[$driver getInst] findITerm A] getNet]
-  set flops {}
-  foreach load [[[$gate_inst findITerm GCLK] getNet] getITerms] {
-    if {[$load getInst] ne $gate_inst} {
-      lappend flops $load
-    }
-  }
-  lassign [centroid $flops] x y
-  $clock_pin disconnect
-  $clock_pin connect $feed_net
-  $gate_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $gate_inst setPlacementStatus PLACED
-  incr moved_gates
-}
-puts "register clock gates: $moved_gates moved to the nets that feed their leaf buffers"
-detailed_placement
-
 # Nets that feed leaf buffers, by tree
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || [llength [leaf_sinks $inst]] == 0} continue
@@ -363,6 +345,77 @@ foreach root [array names leaf_feeds] {
       puts [format "feed drivers: %s drives %s with %.1f ps, now a BUFx24" [$driver getName] [$feed getName] $worst]
       $driver swapMaster $feed_master
     }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# REGISTER GATES
+# Each register gate takes back its flops and hangs on the leaf net that clocked most of them, beside them at the centre
+# of its flops. Its flops are then clocked one gate delay after that leaf's other flops (about 25 to 32 ps at SS for 14
+# to 20 flops), while the leaf net's load changes little: the gate's 5.8 fF replaces the clock pins of the flops that it
+# took. A leaf buffer left with no load is removed, and a leaf net whose worst clock pin is over the feed limit gets a
+# stronger driver.
+foreach entry $register_gates {
+  lassign $entry inst gated flops
+  set votes [dict create]
+  foreach load $flops {
+    dict incr votes [[$load getNet] getName]
+  }
+  set leaf_name ""
+  set best 0
+  dict for {name count} $votes {
+    if {$count > $best} {
+      set best $count
+      set leaf_name $name
+    }
+  }
+  set leaf_net [$block findNet $leaf_name]
+  foreach load $flops {
+    $load disconnect
+    $load connect $gated
+  }
+  [$inst findITerm CLK] connect $leaf_net
+  lassign [centroid $flops] x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+set removed_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1} continue
+  if {[llength [$output getBTerms]] > 0} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed_leaves
+}
+puts "register clock gates: [llength $register_gates] on their leaf nets, $removed_leaves leaf buffers left without load removed"
+detailed_placement
+estimate_parasitics -placement
+
+set leaf_masters [list BUFx16f_ASAP7_75t_$clock_buffer_vt BUFx24_ASAP7_75t_$clock_buffer_vt]
+set leaf_nets {}
+foreach entry $register_gates {
+  set net [[[lindex $entry 0] findITerm CLK] getNet]
+  if {[lsearch -exact $leaf_nets $net] < 0} {
+    lappend leaf_nets $net
+  }
+}
+foreach net $leaf_nets {
+  foreach master $leaf_masters {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $clock_feed_slew} break
+    set driver [[$net getFirstOutput] getInst]
+    puts [format "register clock gates: %s drives %s with %.1f ps, now a %s" [$driver getName] [$net getName] $worst $master]
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
   }
 }
 detailed_placement
