@@ -25,6 +25,10 @@ unset_case_analysis [get_ports $scan_enable_port]
 set outside [at_mean_arrival clk]
 set inputs [get_ports -filter "direction == input" {scan_in* rec_* rst_n aclk_sync s_axi_*}]
 set_input_delay {*}$outside -min -20 $inputs
+# The scan inputs take 30 ps more. In the first run with the register clock gates, scan_in[6], whose first flop is on
+# axi_clk, missed hold by 2.3 ps at sign-off after this stage had left it at +10.7 ps or more. Their extra buffers
+# cost no power, since the scan inputs are held in function.
+set_input_delay {*}$outside -min -50 [get_ports -filter "direction == input" $scan_in_ports*]
 
 # HOLD REPAIR
 estimate_parasitics -placement
