@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/via_guard.tcl
 
 read_db $build_dir/global_route.odb
 set block [ord::get_db_block]
@@ -19,8 +20,10 @@ global_connect
 
 # DETAILED ROUTE
 set_thread_count $route_threads
+via_guard_add
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log \
   -droute_end_iter 64 -verbose 1
+via_guard_remove
 
 # CHECKS
 check_antennas -report_file $report_dir/route_antennas.txt

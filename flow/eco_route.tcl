@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/via_guard.tcl
 
 set eco_dir build/${design}_eco
 set eco_report_dir $eco_dir/reports
@@ -172,8 +173,10 @@ if {[llength $unguided]} {
 # again with ECO_ROUTE_ALL.
 set_thread_count $eco_route_threads
 set end_iteration [expr {$route_all ? 64 : 10}]
+via_guard_add
 detailed_route -output_drc $eco_report_dir/route_drc.rpt -output_maze $eco_dir/logs/route_maze.log \
   -droute_end_iter $end_iteration -verbose 1
+via_guard_remove
 
 # CHECKS
 check_antennas -report_file $eco_report_dir/route_antennas.txt

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/via_guard.tcl
 
 # Detailed route of the nets that revision B joined. No cell moves and the fill stays as it is, so only the nets
 # without wires are routed, in the guides that the incremental global route gave them.
@@ -66,8 +67,10 @@ close $channel
 
 # DETAILED ROUTE
 set_thread_count $revb_route_threads
+via_guard_add
 detailed_route -output_drc $revb_report_dir/route_drc.rpt -output_maze $revb_dir/logs/route_maze.log \
   -droute_end_iter 20 -verbose 1
+via_guard_remove
 
 # CHECKS
 check_antennas -report_file $revb_report_dir/route_antennas.txt

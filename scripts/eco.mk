@@ -42,7 +42,7 @@ $(eval $(call eco_repair,eco_shift,eco_hold,FF,shift))
 # The result is then timed on the updated kit: setup at SS, whose parasitics are kept, and hold at FF in both
 # modes.
 $(ECO)/keys/final.key: $(ECO)/eco_shift.odb $(KIT_UPDATE)/kit_update.log FORCE
-	$(call update_key,flow/eco_route.tcl flow/eco_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_KIT_KEY) \
+	$(call update_key,flow/eco_route.tcl flow/via_guard.tcl flow/eco_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_KIT_KEY) \
 	  $(ECO)/eco_shift.odb,)
 
 $(ECO)/final.odb: $(ECO)/keys/final.key

@@ -20,7 +20,7 @@ $(REVB)/connect.odb: $(REVB)/keys/connect.key
 	  $(REVB_TIME) $(OPENROAD) -log $(REVB)/logs/connect.log flow/revb.tcl
 
 $(REVB)/keys/final.key: $(REVB)/connect.odb FORCE
-	$(call update_key,flow/revb_route.tcl flow/eco_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_KIT_KEY) \
+	$(call update_key,flow/revb_route.tcl flow/via_guard.tcl flow/eco_timing.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_KIT_KEY) \
 	  $(REVB)/connect.odb,)
 
 $(REVB)/final.odb: $(REVB)/keys/final.key
