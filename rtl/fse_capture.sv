@@ -429,6 +429,12 @@ module fse_capture (
   end
 
   // directory entry layout
+  // The region's counts are taken whole first, since Icarus Verilog does not take a variable index ahead of a constant
+  // one in a packed array.
+  logic [SLOTS-1:0][7:0] region_counts;
+
+  assign region_counts = region_count[read_address[3:0]];
+
   always_comb begin
     logic [1:0]  state;
     logic [7:0]  count_a;
@@ -436,8 +442,8 @@ module fse_capture (
     logic [15:0] sequence_number;
 
     state = region_state[read_address[3:0]];
-    count_a = region_count[read_address[3:0]][0];
-    count_b = region_count[read_address[3:0]][1];
+    count_a = region_counts[0];
+    count_b = region_counts[1];
     sequence_number = region_sequence[read_address[3:0]];
 
     directory_entry = '0;
@@ -510,16 +516,21 @@ module fse_capture (
   end
 
   // write word
+  // A slot's held records are taken whole first, since Icarus Verilog does not take a variable index ahead of a
+  // constant one in a packed array.
   always_comb begin
+    logic [2:0][19:0] slot_held;
+
     for (int s = 0; s < SLOTS; s++) begin
+      slot_held = held[s];
       write_word[s] = '0;
       write_word[s][61:60] = memory_records[s];
-      write_word[s][19:0] = held[s][0];
+      write_word[s][19:0] = slot_held[0];
       if (memory_records[s] != 2'd1) begin
-        write_word[s][39:20] = held[s][1];
+        write_word[s][39:20] = slot_held[1];
       end
       if (memory_records[s] == 2'd3) begin
-        write_word[s][59:40] = held[s][2];
+        write_word[s][59:40] = slot_held[2];
       end
     end
   end
