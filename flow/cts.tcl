@@ -350,6 +350,57 @@ foreach root [array names leaf_feeds] {
 detailed_placement
 estimate_parasitics -placement
 
+# FEED SPLIT
+# Split leaves take the nearest feeding net, which can stretch it far from its driver: in the first run with the
+# register clock gates one such net ran 37 um east of its BUFx24 to four split leaves, and its far pin saw 60.5 ps at
+# SS after routing, with 50 ps or less in this estimate. A feeding net whose worst load stays over the limit with a
+# BUFx24 gives its loads farthest from the driver, half of them, to a second BUFx24 at their centre, fed from the same
+# net as the first, so both halves are one buffer from that net as before.
+set feed_splits 0
+foreach root [array names leaf_feeds] {
+  foreach feed $leaf_feeds($root) {
+    set worst 0.0
+    set loads {}
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+      lappend loads $iterm
+    }
+    set driver [[$feed getFirstOutput] getInst]
+    if {$worst <= $clock_feed_slew || [llength $loads] < 4} continue
+    lassign [center $driver] driver_x driver_y
+    set ordered {}
+    foreach iterm $loads {
+      lassign [center [$iterm getInst]] x y
+      lappend ordered [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set ordered [lmap item [lsort -real -index 0 $ordered] {lindex $item 1}]
+    set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    incr feed_splits
+    set output [odb::dbNet_create $block clk_feed_split_$feed_splits]
+    $output setSigType CLOCK
+    set moved_sum_x 0.0
+    set moved_sum_y 0.0
+    foreach iterm $moved {
+      lassign [center [$iterm getInst]] x y
+      set moved_sum_x [expr {$moved_sum_x + $x}]
+      set moved_sum_y [expr {$moved_sum_y + $y}]
+    }
+    set x [expr {$moved_sum_x / [llength $moved]}]
+    set y [expr {$moved_sum_y / [llength $moved]}]
+    add_buffer $feed_master clk_feed_split_buf_$feed_splits [[$driver findITerm A] getNet] $output $x $y
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "feed split: %s had %.1f ps, %d of its %d loads now on clk_feed_split_buf_%d" \
+      [$feed getName] $worst [llength $moved] [llength $loads] $feed_splits]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # REGISTER GATES
 # Each register gate takes back its flops and hangs on the leaf net that clocked most of them, beside them at the centre
 # of its flops. Its flops are then clocked one gate delay after that leaf's other flops (about 25 to 32 ps at SS for 14

@@ -107,7 +107,9 @@ set clock_leaf_span 40.0
 # Register clock gates: the cell that the clock-gate wrapper gives them, and the most flops that one drives.
 set register_gate_master ICGx8DC_ASAP7_75t_$clock_buffer_vt
 set register_gate_flops 20
-set clock_feed_slew 50.0
+# The limit on a feeding net in the tree stage's estimate. At 50 ps one such net reached 60.5 ps at SS after routing in the
+# first run with the register clock gates, so the estimate keeps 15 ps of margin to the 60 ps limit.
+set clock_feed_slew 45.0
 set trunk_layers {M6 M7}
 
 # ROUTING
