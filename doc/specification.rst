@@ -238,7 +238,8 @@ In the window the memory clock pins toggle at the planned rates (28.7% to 29.3% 
 3.5% to 3.7% for the 64x64 files, 21.3% for the capture memories, 4.7% for the histogram and 0.14% for the interval
 memory), 6.62 mW for the sixteen pins. The block then draws 61.9 mW (release 1.2 clean run), over the 60 mW goal: the
 standard cells draw 22.0 mW in the window against about 16 mW over the whole run, because the decoder works on every
-codeword of the workload set. The plan's 56 mW scaled only the memory pins.
+codeword of the workload set. The plan's 56 mW scaled only the memory pins. The register clock gates of release 1.2 (next
+section) take the block under the goal.
 
 The memory clock pins arrive 0.8 to 16.1 ps earlier at FF than in release 1.0 (late arrival 169.8 to 183.4 ps, against
 176.0 to 194.7 ps), with 32.0 to 33.4 ps of slew at SS.
@@ -348,6 +349,21 @@ product switching in the syndrome units, which is not estimated here. The 201 ga
 clock pin is 5.8 fF and toggles in every cycle. The block should then draw about 59 to 59.5 mW in the window, or less by
 the product switching. The figure is an estimate until a run measures it; the memories' part of it rests on their
 abstract power.
+
+Measured (first clean run with the gates, commit 03d3a73, ``runs/clean_run_1_2_gated.rst``): 58.93 mW over the
+workload window on the installed kit and 59.17 mW after the kit-update ECO, against 61.92 and 62.18 mW before the
+gates. The flops draw 5.27 mW against 7.83 mW, the combinational cells 9.41 mW against 10.05 mW, and the clock tree and
+gates 4.33 mW against 4.12 mW. Setup at SS was +17.5 ps and hold at FF +8.2 ps; the spread of clock arrival over the
+flops of ``clk`` was 62.9 ps at SS. The figures are estimates, since the memories' power is abstract.
+
+Routing: the ICGx8DC has M1 fingers on its clock pin beside its own V1 cuts, and the router, which does not know the
+kit's 23 nm corner rule between V1 cuts with M2 end caps (V1.S.2), put pin-access vias 18 nm diagonal to them. Every
+detailed route (base, kit-update ECO, revision B) therefore runs with V1 obstructions over the clock pin's M1 fingers of
+each ICGx8DC, which are removed after the route, so the router reaches the pin on its M2 shape.
+
+Tree: a net that feeds leaf buffers and is still over 45 ps in the tree stage's estimate with a BUFx24 driver gives the
+half of its loads farthest from the driver to a second BUFx24 fed from the same net. In the first clean run with the
+gates one such net, stretched 37 um to four split leaves, reached 60.5 ps at SS after routing.
 
 Clocks and resets
 -----------------
@@ -751,5 +767,8 @@ The release 1.1 netlist has 51,693 cells (5,879 flip-flops) and 7,067 um2 of cel
 OR gates and the merged hold-open flop account for 33 of the 109 new cells. The rest comes from the logic mapper, which maps
 the changed netlist differently throughout. The outline stays that of release 1.0, so the starting utilization is 46.1%.
 
-The release 1.2 netlist has 51,654 cells, the 17 revision and ``CONTROL`` ties among them. The 637 spare cells come on top
-at placement, 1.12% of the 56,866 placed standard cells.
+The release 1.2 netlist had 51,654 cells before the register clock gates, the 17 revision and ``CONTROL`` ties among
+them. With the gates it has 52,848 cells (5,896 flip-flops against 5,879, 218 clock gates) and 7,270 um2 of cell area: the 201 gates, 17 more flops,
+and a netlist that the logic mapper maps differently throughout. Which equal registers synthesis stopped merging was not
+traced. The 637 spare cells come on top at
+placement, 1.12% of the 57,039 placed standard cells of the first clean run with the gates.

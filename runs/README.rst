@@ -288,3 +288,53 @@ area. A dash is a figure that the stage does not give.
      - 56,866
      - 8,097
      - release_1_2.rst
+   * - register gates, first trial (working build): gates as sinks, moved up to the feeding nets
+     - tree
+     - +9.1
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clean_run_1_2_gated.rst
+   * - register gates, second trial (working build): gates off the clock during the tree, then on their leaf nets
+     - GDS, sign-off (hold miss from ``scan_in[6]``, V1.S.2 once)
+     - +12.9 (sign-off)
+     - 0.0
+     - -2.3 (FF, sign-off)
+     - 0
+     - 1
+     - -
+     - -
+     - clean_run_1_2_gated.rst
+   * - clean run with register gates, ``fse`` (03d3a73)
+     - GDS, sign-off, SIGNOFF FAIL (drc, V1.S.2)
+     - +17.5 (sign-off)
+     - 0.0
+     - +8.2 (FF, sign-off)
+     - 0
+     - 3
+     - 57,039
+     - 8,230
+     - clean_run_1_2_gated.rst
+   * - clean run with register gates, ``fse_eco`` (03d3a73)
+     - ECO, sign-off, SIGNOFF FAIL (drc, inherited)
+     - +7.7 (sign-off)
+     - 0.0
+     - +8.9 (FF, sign-off)
+     - 0
+     - 3
+     - 57,041
+     - 8,230
+     - clean_run_1_2_gated.rst
+   * - V1 guard trial (working build of 03d3a73 with the guards, routed again)
+     - detailed route, sign-off ``--only drc,slack``
+     - +18.0 (sign-off)
+     - 0.0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0
+     - -
+     - -
+     - clean_run_1_2_gated.rst

@@ -1,0 +1,85 @@
+First clean run with the register clock gates
+============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 03d3a73, with an empty build folder, started at
+18:54. A clean run of the commit before it, 7700d68, had been stopped during detailed routing, since the second trial
+had shown the hold miss that 03d3a73 mends. It is
+the first run of the whole flow with the 201 register clock gates of release 1.2 (specification, section Register clock
+gating). Release 1.2 is not declared from it: sign-off of ``fse`` and ``fse_eco`` failed on DRC, and two own scripts
+failed on ``fse``. Each cause is fixed in commits 0195178, 2b80e73 and 101a804, which this run did not include.
+
+Two trials came first, in working builds: the tree of the first trial hung each gate on the net that fed its leaf
+buffer, after the tree builder had clustered the gates in a tree of their own, so that up to 91 gates shared one net
+and some flops were clocked at 589 ps against a mean of 355 ps (tree-stage estimate at SS); the
+second took the gates off the clock during the tree and hung them on their leaf nets afterwards, which is the method of
+this run. The second trial's routed database gave 58.932 mW in sign-off power and missed hold by 2.3 ps from
+``scan_in[6]``, the cause of commit 03d3a73.
+
+Revision A on the installed kit
+-------------------------------
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      22 of 22 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/V1.S.2: 3 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (97.52, 53.09) in fse, (47.95, 77.93) in fse, (66.53, 47.89) in fse; stock blocks have none
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF FAIL fse (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (sign-off): power 58.93 mW over the workload window (internal 17.61, switching 8.01, leakage 1.32, memories
+39.92 mW with their 32 mW of fixed figures; sequential 5.27 mW against 7.83 mW in the clean run of 353c338), setup
++17.5 ps at SS, hold +8.2 ps at FF in both modes, ``clk`` and ``axi_clk`` mean insertion 285.3 and 301.2 ps at SS, skew
+62.9 ps, 52,848 cells at synthesis, 5,896 registers, 57,039 placed cells, 8,229.7 um2 of cells, drop 0.57% (4.0 mV).
+
+Own scripts:
+
+.. code-block:: text
+
+   SS func clock slew max 60.5 ps at clk_leaf_split_buf_3/A limit 60 ps pins 7195 over 3 FAIL
+   check_clocks: FAIL in func at SS
+   slvt_share 0.00% limit 25.0% PASS
+   scan: PASS: 16 chains, 5896 flops, 98 unused spares set aside (128 s)
+   xprop: FAIL: iverilog could not build the design (log in build/fse/xprop/compile.log)
+   xprop: PASS: control outputs known in all 400 core cycles after reset        (netlist)
+   count_banned: PASS
+   spares: PASS
+   power_window: signoff/fse.toml: window as derived
+   bad inputs: FAIL: xprop did not fail on its fault (exit 1, log build/fse/bad/xprop.log)
+
+Causes and fixes:
+
+- DRC. All four V1.S.2 pairs of the die (three inside the deck's windows) were a pin-access via of the router on a clock
+  pin finger of an ICGx8DC, 18 nm diagonal from the gate's own V1 cut, against 23 nm. The router does not know the rule.
+  Commit 0195178 puts V1 obstructions over those fingers during every detailed route (``flow/via_guard.tcl``). The
+  second trial's database routed again with them (working build) had no diagonal V1 pair closer than 23 nm on the whole
+  die (a KLayout probe of the GDS, not part of the project) and passed ``drc`` and ``slack`` in sign-off
+  (``--only drc,slack``; setup +18.0 ps, hold +7.6 ps).
+- Clock slew. One feeding net of the core tree ran 37 um from its BUFx24 to four split leaves and reached 60.5 ps at SS.
+  Commit 101a804 splits such a net between two BUFx24 and lowers the tree stage's limit to 45 ps. In a tree-stage trial
+  on this run's placement two nets were split; the routed slew of that change has not been measured yet.
+- Four-state RTL check. Icarus Verilog rejected a variable index ahead of a constant one in two of the new packed
+  arrays of the capture unit. Commit 2b80e73 reads them through whole-entry temporaries; the bench passes unchanged
+  and the four-state RTL check passes.
+
+Kit-update ECO
+--------------
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  power        3 of 3 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/V1.S.2: 3 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (97.52, 53.09) in fse, (47.95, 77.93) in fse, (66.53, 47.89) in fse; stock blocks have none
+   PASS  goals        6 of 6 items passed
+   SIGNOFF FAIL fse_eco (not signed off): 28 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO keeps the base's wires, so it keeps the three pairs. Figures: power 59.17 mW, setup +7.7 ps at SS, hold +8.9 ps
+at FF, 3 cells changed (2 added, 1 resized; 0.01%). Own scripts: the clock check failed on the same net (61.8 ps at
+SS); Vt, scan flush, netlist four-state check, banned cells, spares and change share passed.

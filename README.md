@@ -4,9 +4,10 @@ Resiant-FSE (`fse`) is one of the eight statistics engines of a 400G/800G bit-er
 symbol errors of every RS(544,514) codeword that the pattern checker deals to it, decodes each codeword as a KP4 decoder
 would (GF(2^10), t = 15, an inversionless Berlekamp-Massey solver and a Chien search over the 544 positions), reports each
 outcome on the east edge and keeps per-index, per-codeword, interval and failed-codeword statistics that software reads over
-AXI4-Lite. It is one flat block on ASAP7 at 830.08 MHz, about 51,700 cells and ten SRAM macros, each memory clock pin
+AXI4-Lite. It is one flat block on ASAP7 at 830.08 MHz, about 52,800 cells and ten SRAM macros, each memory clock pin
 behind its own clock gate. From release 1.2 the layout carries 49 groups of spare cells and a revision byte that metal can
-change, and revision B, the first metal-only revision, is built as a third level.
+change, registers that hold in most cycles take their clock through 201 register clock gates, and revision B, the first
+metal-only revision, is built as a third level.
 
 ![Floorplan of fse: memories, units, pin edges and clock entry](runs/floorplan.png)
 
@@ -15,12 +16,15 @@ cells coloured by unit, the 49 spare groups framed, the pin edges of each interf
 corner. Synthesis flattens the hierarchy, so a cell without a unit in its name takes the unit of the named cell that it
 feeds, and the colours are an attribution rather than exact hierarchy. The routed layout is `runs/route_layout.png`.*
 
-**Release 1.1 (commit e4db1b5) is the latest release.** Release 1.2 is not declared. Its three levels are built and
-checked, and on each of them every sign-off check and every own script passes except the power goal: with sign-off
-power now averaged over the workload set's traffic alone, `fse` draws 61.9 mW against the 60 mW goal, `fse_eco` and
-`fse_revb` 62.2 mW. The item is listed in `signoff/pending` with its cause, so the best verdict is SIGNOFF OPEN and no
-release run can pass (section Release 1.2 below). `fse_revb` has no row in `runs/signoff.csv` yet, since it was signed
-off only in the first run's build, without `--record`.
+**Release 1.1 (commit e4db1b5) is the latest release.** Release 1.2 is not declared yet. With sign-off power averaged
+over the workload set's traffic alone, release 1.2 without further change drew 61.9 mW against the 60 mW goal (clean
+run of 353c338). It now gates the clocks of the registers that hold in most cycles: 201 register clock gates of up to 20
+flops each (specification, section Register clock gating; design review P1 to P6). The first clean run with the gates
+(commit 03d3a73, `runs/clean_run_1_2_gated.rst`) measured 58.9 mW for `fse` and 59.2 mW for `fse_eco`, and every
+sign-off check passed on both except DRC: three V1 corner-spacing errors where the router had reached the clock pin of
+a gate too close to the gate's own via. Two own scripts failed on it as well (one clock-tree pin at 60.5 ps against
+60 ps at SS, and the four-state RTL check, which Icarus Verilog could not build). Commits 0195178, 2b80e73 and 101a804
+mend the three; a clean `make signoff` of the last of them, which would be the release run, has not completed.
 
 **Release 1.1 is commit e4db1b5.** It gates every memory clock pin and changes nothing at the ports. `make signoff` in a
 fresh clone of that commit, with an empty build folder, rebuilt both levels and gave SIGNOFF PASS for each: `fse` on the
@@ -61,30 +65,38 @@ three include the same locked limits.
   checked by `scripts/power_window.py`), because the rest of the workload run is a lighter tail that halved the memory
   activity. The SDC now holds the clock path to 60 ps in both modes. The scan flush fails on any flop off every chain
   that is not an unused spare, and the four-state RTL check loads the model of every kit cell in the RTL.
+- Register clock gating: the syndrome units' power chains, accumulators and snapshots, the combined syndromes, the
+  capture directory and held records, the event counters, the outcome queue and the core response data take their
+  clock through 201 ICGx8DC gates behind the clock-gate wrapper, each driving up to 20 flops, with enables that cover
+  every cycle in which the register can change, so nothing changes at any port and the locked bench passes unchanged.
+  The tree is built with the gated flops on it, and each gate then takes back its flops on the leaf net that clocked
+  most of them. Every detailed route guards the gates' clock-pin fingers against V1 (`flow/via_guard.tcl`).
 - The floorplan text now describes where the placer puts the solver (north-east of the centre) and the Chien array
   (north of the centre), with the data-flow reason; the units are not fenced.
 
-Before and after. The release 1.1 figures come from its release run, those of release 1.2 from the clean run of
-commit 353c338 (`runs/release_1_2.rst`) for `fse` and `fse_eco`, and from the first run of release 1.2
-(`runs/first_run_1_2.rst`) for `fse_revb`; the `fse` and `fse_eco` figures of the two release 1.2 runs are equal. Figures marked (est.) rest on the
+Before and after. The release 1.1 figures come from its release run, those of release 1.2 without the register clock
+gates from the clean run of commit 353c338 (`runs/release_1_2.rst`) for `fse` and `fse_eco`, and from the first run of
+release 1.2 (`runs/first_run_1_2.rst`) for `fse_revb`; the `fse` and `fse_eco` figures of the two release 1.2 runs
+without the gates are equal. The columns with gates come from the clean run of commit 03d3a73
+(`runs/clean_run_1_2_gated.rst`), whose sign-off failed on DRC; revision B has not been signed off on the gated base. Figures marked (est.) rest on the
 memories' typical-only timing views or abstract power.
 
-| Figure | 1.1 `fse` | 1.2 `fse` | 1.1 `fse_eco` | 1.2 `fse_eco` | 1.2 `fse_revb` |
-|---|---|---|---|---|---|
-| Cells at synthesis | 51,693 | 51,654 | 51,693 | 51,654 | 51,812 (resynthesis for equivalence) |
-| Spare groups, cells, area | - | 49, 637, 94.3 um2 | - | 49, 637, 94.3 um2 | 49, 637, 94.3 um2 |
-| Placed standard cells (spares' share) | 56,679 | 56,866 (1.12%) | 56,680 | 56,867 (1.12%) | 56,867 |
-| Standard-cell area | 8,044 um2 | 8,097 um2 | 8,044 um2 | 8,097 um2 | 8,097 um2 |
-| Setup slack, SS / FF (est.) | +21.4 / +248.8 ps | +17.6 / +262.9 ps | +8.4 / +236.9 ps | +5.3 / +249.5 ps | +5.8 / +249.1 ps |
-| Hold slack, SS / FF (est.) | +23.9 / +6.0 ps | +26.9 / +8.6 ps | +24.1 / +6.1 ps | +27.1 / +8.7 ps | +27.1 / +8.7 ps |
-| `clk` / `axi_clk` insertion max, SS | 282.6 / 285.9 ps | 282.8 / 281.9 ps | 286.4 / 288.6 ps | 286.2 / 284.9 ps | 286.2 / 284.7 ps |
-| Skew, SS | 27.1 ps | 27.1 ps | 26.6 ps | 27.7 ps | 27.7 ps |
-| Worst clock-tree pin slew, SS | 52.5 ps | 50.1 ps | 53.3 ps | 50.9 ps | 51.1 ps |
-| Power over the workload set's traffic, TT (est.) | 61.9 mW | 61.9 mW | 62.2 mW | 62.2 mW | 62.2 mW |
-| Power over the whole workload run, TT (est.) | 52.8 mW | 52.9 mW | 53.0 mW | not run | not run |
-| Static drop, worst rail (est.) | 0.49% | 0.52% (3.7 mV) | 0.49% | 0.52% (3.7 mV) | 0.52% (3.7 mV) |
-| Standard cells changed against the start | - | - | 0.005% (1 added, 2 resized) | 0.002% (1 added) | 0 |
-| Spares used, nets changed, layers touched | - | - | - | - | 12 spare cells, 44 pin changes on 33 nets, 283 nets rerouted (markers included); wires on M2 to M7 only, base layers and V7 to M9 unchanged (frozen) |
+| Figure | 1.1 `fse` | 1.2 `fse` | 1.2 `fse` with gates | 1.1 `fse_eco` | 1.2 `fse_eco` | 1.2 `fse_eco` with gates | 1.2 `fse_revb` |
+|---|---|---|---|---|---|---|---|
+| Cells at synthesis | 51,693 | 51,654 | 52,848 | 51,693 | 51,654 | 52,848 | 51,812 (resynthesis for equivalence) |
+| Spare groups, cells, area | - | 49, 637, 94.3 um2 | 49, 637, 94.3 um2 | - | 49, 637, 94.3 um2 | 49, 637, 94.3 um2 | 49, 637, 94.3 um2 |
+| Placed standard cells (spares' share) | 56,679 | 56,866 (1.12%) | 57,039 (1.12%) | 56,680 | 56,867 (1.12%) | 57,041 (1.12%) | 56,867 |
+| Standard-cell area | 8,044 um2 | 8,097 um2 | 8,230 um2 | 8,044 um2 | 8,097 um2 | 8,230 um2 | 8,097 um2 |
+| Setup slack, SS / FF (est.) | +21.4 / +248.8 ps | +17.6 / +262.9 ps | +17.5 / +264.4 ps | +8.4 / +236.9 ps | +5.3 / +249.5 ps | +7.7 / +247.2 ps | +5.8 / +249.1 ps |
+| Hold slack, SS / FF (est.) | +23.9 / +6.0 ps | +26.9 / +8.6 ps | +24.9 / +8.2 ps | +24.1 / +6.1 ps | +27.1 / +8.7 ps | +25.8 / +8.9 ps | +27.1 / +8.7 ps |
+| `clk` / `axi_clk` insertion max, SS | 282.6 / 285.9 ps | 282.8 / 281.9 ps | 315.9 / 306.8 ps | 286.4 / 288.6 ps | 286.2 / 284.9 ps | 320.6 / 310.1 ps | 286.2 / 284.7 ps |
+| Skew, SS | 27.1 ps | 27.1 ps | 62.9 ps | 26.6 ps | 27.7 ps | 64.5 ps | 27.7 ps |
+| Worst clock-tree pin slew, SS | 52.5 ps | 50.1 ps | 60.5 ps (over the 60 ps limit) | 53.3 ps | 50.9 ps | 61.8 ps (over the 60 ps limit) | 51.1 ps |
+| Power over the workload set's traffic, TT (est.) | 61.9 mW | 61.9 mW | 58.9 mW | 62.2 mW | 62.2 mW | 59.2 mW | 62.2 mW |
+| Power over the whole workload run, TT (est.) | 52.8 mW | 52.9 mW | not run | 53.0 mW | not run | not run | not run |
+| Static drop, worst rail (est.) | 0.49% | 0.52% (3.7 mV) | 0.57% (4.0 mV) | 0.49% | 0.52% (3.7 mV) | 0.58% (4.1 mV) | 0.52% (3.7 mV) |
+| Standard cells changed against the start | - | - | - | 0.005% (1 added, 2 resized) | 0.002% (1 added) | 0.01% (2 added, 1 resized) | 0 |
+| Spares used, nets changed, layers touched | - | - | - | - | - | - | 12 spare cells, 44 pin changes on 33 nets, 283 nets rerouted (markers included); wires on M2 to M7 only, base layers and V7 to M9 unchanged (frozen) |
 
 The release 1.1 window figures were measured on the release 1.1 database with the release 1.2 configuration; the
 release run of 1.1 reported the whole-run figures.
@@ -191,15 +203,16 @@ name each view, the run and kit that it comes from, and what the chip needs from
 
 ## Open items and what was not run
 
-- Power: over the workload set's traffic alone the block draws 61.9 mW (`fse`) and 62.2 mW (`fse_eco`) against the
-  60 mW goal, listed in `signoff/pending` for all three levels. The memories take 39.9 mW (32 mW fixed, 6.6 mW of
-  clock pins at the planned rates) and the standard cells 22.0 mW, which is 6 mW more than over the whole run, mostly
-  in the syndrome units, the Chien search and the solver, which work on every codeword of the workload set. The plan's
-  56 mW scaled only the memory pins. No fix has been tried; the larger registers of the decoder run ungated.
-- Release 1.2 is therefore not declared, and no `signoff run --release` was run on it. The clean run at 353c338 signed
-  off `fse` as OPEN and `fse_eco` by `make signoff-eco` in the same build; revision B was built and signed off only in
-  the first run's build (`runs/first_run_1_2.rst`), because the clean run's rules allowed two route tries and revision
-  B needed three.
+- Release 1.2 is not declared, and no `signoff run --release` was run on it. The clean run of 03d3a73 (with the
+  register clock gates) failed sign-off on DRC for `fse` and `fse_eco`, and its own clock check and four-state RTL
+  check failed on `fse`; the fixes (0195178, 2b80e73, 101a804) have been checked only in working builds: the V1 guards
+  by a route of that run's database that passed `drc` and `slack` (`--only`), the clock-tree split in the tree stage
+  alone, the RTL change by the bench and the four-state RTL check. Revision B has not been built on the gated base in
+  a completed run, and `runs/signoff.csv` holds no row of the gated design or of `fse_revb`.
+- Power with the gates is 58.9 mW (`fse`) and 59.2 mW (`fse_eco`) against 60 mW, so the margin is 0.8 to 1.1 mW; the
+  memories take 39.9 mW of it (32 mW fixed figures, abstract power).
+- Register clock gates lengthen the clock arrival spread of `clk` from 27 ps to 63 ps at SS (limit 80 ps), since the
+  flops behind a gate are clocked one gate delay after the other flops of their leaf.
 - The routes of revision B and of the kit-update ECO leave spacing markers on nets that keep their wires, clock nets
   among them, which later tries clear by rerouting the marker nets. Revision B rerouted some untouched nets that way
   (the change record lists the changed nets; the marker nets are in `build/fse_revb/reroute_nets.txt`).
@@ -207,8 +220,8 @@ name each view, the run and kit that it comes from, and what the chip needs from
   the plan, so revision B uses no spare buffer.
 - OpenSTA does not apply the SDC's clock-path transition limit to a propagated clock, so `report_check_types` does not
   show it; the own clock check holds every tree pin to 60 ps at every corner.
-- Five control and general mutants survive, all in the logic that holds a memory clock gate open, as argued in
-  `tb/README.rst` (93.3% and 85%).
+- Mutants that survive are in the logic that holds a memory clock gate open, as argued in `tb/README.rst` (93.3% and
+  90% in the first clean run with the register clock gates, 93.3% and 85% before them).
 - The flow's shift-mode hold stage frees `scan_en`, so it repairs the functional and scan paths together, a superset of
   the mode. Sign-off times the mode itself.
 - Chain 15 steps from registers on the core tree to those behind the AXI clock gate without a lockup latch. Its hold is
