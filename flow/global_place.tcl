@@ -93,9 +93,21 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
+# A flop behind a register clock gate belongs to the domain of the gate's own clock, so that the gated flops are
+# stitched by place with the rest of the core clock's flops. Taken by their gated nets, they formed 201 small domains
+# that the chains visited one after another, and the AXI clock's flops no longer ended the last chain.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::register_gate_master} {
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [$net getName]
+}
+
 set domain_size {}
 foreach inst $flops {
-  dict incr domain_size [[[$inst findITerm CLK] getNet] getName]
+  dict incr domain_size [clock_domain $inst]
 }
 set domains [lsort -stride 2 -index 1 -integer -decreasing $domain_size]
 
@@ -104,7 +116,7 @@ set stripe [expr {round($scan_stripe_width * $dbu)}]
 set keyed {}
 foreach inst $flops {
   lassign [$inst getLocation] x y
-  set domain [expr {[lsearch -exact $domains [[[$inst findITerm CLK] getNet] getName]] / 2}]
+  set domain [expr {[lsearch -exact $domains [clock_domain $inst]] / 2}]
   set column [expr {$x / $stripe}]
   set along [expr {$column % 2 ? -$y : $y}]
   lappend keyed [list $domain $column $along $inst]
@@ -181,7 +193,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [$inst findITerm SE] connect $enable
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
-    set clock [[[$inst findITerm CLK] getNet] getName]
+    set clock [clock_domain $inst]
     if {[lindex $clocks end] ne $clock} {
       lappend clocks $clock
     }
