@@ -338,3 +338,23 @@ area. A dash is a figure that the stage does not give.
      - -
      - -
      - clean_run_1_2_gated.rst
+   * - second clean run with register gates, ``fse`` (101a804)
+     - GDS, sign-off, SIGNOFF FAIL (electrical, one data net 352 ps)
+     - +17.6 (sign-off)
+     - 0.0
+     - +8.0 (FF, sign-off)
+     - 0
+     - 0
+     - 57,628
+     - 8,283
+     - clean_run_1_2_gated.rst
+   * - second clean run with register gates, ``fse_eco`` (101a804)
+     - ECO, sign-off, SIGNOFF PASS
+     - +5.6 (sign-off)
+     - 0.0
+     - +9.0 (FF, sign-off)
+     - 0
+     - 0
+     - 57,630
+     - 8,284
+     - clean_run_1_2_gated.rst

@@ -83,3 +83,59 @@ Kit-update ECO
 The ECO keeps the base's wires, so it keeps the three pairs. Figures: power 59.17 mW, setup +7.7 ps at SS, hold +8.9 ps
 at FF, 3 cells changed (2 added, 1 resized; 0.01%). Own scripts: the clock check failed on the same net (61.8 ps at
 SS); Vt, scan flush, netlist four-state check, banned cells, spares and change share passed.
+
+Revision B
+----------
+
+The connect stage stopped, so revision B was neither built nor signed off:
+
+.. code-block:: text
+
+   revb: write_n _51039_, reset net6149, data_n _04937_
+   Error: revb.tcl, 416 revb: no link of the AXI clock in a shortest chain
+
+The scan stitcher ordered flops by the net on their clock pin, so each of the 201 gated nets formed a domain of its own;
+the AXI clock's 309 flops then fell in chains 5 and 6 (369 flops), while revision B must put its flop between two AXI
+clock flops of a shortest chain (368). Commit 09cd4a3 gives a gated flop the domain of its gate's clock, which puts the
+AXI clock's flops at the end of chain 15 again (``make gpl`` and the floorplan check in a working build).
+
+Second clean run (commit 101a804)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 101a804, with an empty build folder, started at
+20:44. It has the V1 guards, the tree's feed split and the capture unit's change for Icarus Verilog, but not the scan
+domain fix of 09cd4a3, so its revision B stopped at the same connect step as above. Its ``fse`` sign-off:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_counts_a.record_raw_2[13]$_DFF_P_/D 0.3516 ns (at most 0.32), _54870_/Y 0.3473 ns (at most 0.32)
+           fail slew/shift/SS: 2 pins over; worst u_counts_a.record_raw_2[13]$_DFF_P_/D 0.3516 ns (at most 0.32), _54870_/Y 0.3473 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  power        3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF FAIL fse (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (sign-off): power 59.02 mW, setup +17.6 ps at SS, hold +8.0 ps at FF, 52,767 cells at synthesis, 57,628 placed,
+8,283 um2 of cells, drop 0.54% (3.8 mV), mutants 93.3% and 90%. The own clock check passed in both modes at every corner:
+``clk`` insertion 267.4 to 335.2 ps at SS, skew 67.8 ps, worst clock pin 55.9 ps at SS. No diagonal V1 pair closer than
+23 nm on the whole die (the same KLayout probe). Every other own script passed too: Vt, scan flush (16 chains, 5,896
+flops), four-state RTL and netlist checks, banned cells, spares, power window and every bad input.
+
+Its kit-update ECO passed sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS fse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with 59.26 mW, setup +5.6 ps at SS, hold +9.0 ps at FF, drop 0.55% (3.8 mV) and no DRC marker. The ECO's own repair on
+the updated kit had removed the base's slew failure.
+
+The electrical failure is one net: an AO21x1 at (117.2, 8.4) um drives a single flop at (47.0, 32.4) um, about 94 um
+away. The global-route stage repairs slew with a 15% margin on its own estimate, and this net was within it there. The
+next commit has the global-route stage buffer every data wire over 50 um as well.

@@ -19,12 +19,14 @@ feeds, and the colours are an attribution rather than exact hierarchy. The route
 **Release 1.1 (commit e4db1b5) is the latest release.** Release 1.2 is not declared yet. With sign-off power averaged
 over the workload set's traffic alone, release 1.2 without further change drew 61.9 mW against the 60 mW goal (clean
 run of 353c338). It now gates the clocks of the registers that hold in most cycles: 201 register clock gates of up to 20
-flops each (specification, section Register clock gating; design review P1 to P6). The first clean run with the gates
-(commit 03d3a73, `runs/clean_run_1_2_gated.rst`) measured 58.9 mW for `fse` and 59.2 mW for `fse_eco`, and every
-sign-off check passed on both except DRC: three V1 corner-spacing errors where the router had reached the clock pin of
-a gate too close to the gate's own via. Two own scripts failed on it as well (one clock-tree pin at 60.5 ps against
-60 ps at SS, and the four-state RTL check, which Icarus Verilog could not build). Commits 0195178, 2b80e73 and 101a804
-mend the three; a clean `make signoff` of the last of them, which would be the release run, has not completed.
+flops each (specification, section Register clock gating; design review P1 to P6), which bring `fse` to 58.9 to 59.0 mW
+and `fse_eco` to 59.2 to 59.3 mW. Two clean runs with the gates have been made (`runs/clean_run_1_2_gated.rst`). The
+first (03d3a73) failed DRC on three V1 corner-spacing errors at gate clock pins, one own clock-slew item and the
+four-state RTL build, and revision B stopped at its connect step; the second (101a804), with those fixed, gave
+SIGNOFF PASS for `fse_eco` and failed `fse` on one data net's slew (352 ps against 320 ps at SS), and its revision B
+stopped at the same connect step. Commit 09cd4a3 mends the scan order that revision B needs, and the last commit raises
+the global-route stage's slew margin for the data net (section Open items). A clean `make signoff` of the current
+commit, which would be the release run, has not been made.
 
 **Release 1.1 is commit e4db1b5.** It gates every memory clock pin and changes nothing at the ports. `make signoff` in a
 fresh clone of that commit, with an empty build folder, rebuilt both levels and gave SIGNOFF PASS for each: `fse` on the
@@ -203,12 +205,12 @@ name each view, the run and kit that it comes from, and what the chip needs from
 
 ## Open items and what was not run
 
-- Release 1.2 is not declared, and no `signoff run --release` was run on it. The clean run of 03d3a73 (with the
-  register clock gates) failed sign-off on DRC for `fse` and `fse_eco`, and its own clock check and four-state RTL
-  check failed on `fse`; the fixes (0195178, 2b80e73, 101a804) have been checked only in working builds: the V1 guards
-  by a route of that run's database that passed `drc` and `slack` (`--only`), the clock-tree split in the tree stage
-  alone, the RTL change by the bench and the four-state RTL check. Revision B has not been built on the gated base in
-  a completed run, and `runs/signoff.csv` holds no row of the gated design or of `fse_revb`.
+- Release 1.2 is not declared, and no `signoff run --release` was run on it. The last clean run (101a804) failed
+  `fse` on the slew of one data net, an AO21x1 driving a flop 94 um away (272 ps in the global routes' estimate, 352 ps
+  routed). The current commit repairs slew at global route with a 30% margin in place of 15%; that change has been
+  tried only in a working build (see the run record for what was run). The scan-order fix for revision B (09cd4a3)
+  has been checked by `make gpl` and the floorplan check only. Revision B has not been built on the gated base, and
+  `runs/signoff.csv` holds no row of the gated design or of `fse_revb`.
 - Power with the gates is 58.9 mW (`fse`) and 59.2 mW (`fse_eco`) against 60 mW, so the margin is 0.8 to 1.1 mW; the
   memories take 39.9 mW of it (32 mW fixed figures, abstract power).
 - Register clock gates lengthen the clock arrival spread of `clk` from 27 ps to 63 ps at SS (limit 80 ps), since the
