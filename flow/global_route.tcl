@@ -28,8 +28,10 @@ report_tns -max -digits 1 >> $report_dir/global_route_before_repair.txt
 # Repair works on the global routes at the slow corner. Buffer removal is left out, so that the hold buffers
 # stay. Each round ends with legalization and an incremental route of the nets that it touched. Slew and
 # capacitance keep a 15% margin: the updated kit's wire capacitance took the worst data pin of the first routed
-# run from 315 to 343 ps against the 320 ps limit.
-repair_design -slew_margin 15 -cap_margin 15
+# run from 315 to 343 ps against the 320 ps limit. The slew margin is 30%: in the second clean run with the register
+# clock gates an AO21x1 drove one flop 94 um away at 272 ps in the global routes' estimate, just inside a 15% margin,
+# and at 352 ps (+29%) after the detailed route.
+repair_design -slew_margin $data_slew_margin -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -43,7 +45,7 @@ global_route -end_incremental
 # Setup repair resizes loads without looking at their drivers' slew, which left a 48-pin net of the fourth run
 # 10 ps over the limit, so slew and capacitance are repaired once more.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin $data_slew_margin -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt

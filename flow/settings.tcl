@@ -113,6 +113,8 @@ set clock_feed_slew 45.0
 set trunk_layers {M6 M7}
 
 # ROUTING
+# Slew margin of the global-route stage's repair, in percent of the Liberty limit.
+set data_slew_margin 30
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4

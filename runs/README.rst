@@ -358,3 +358,13 @@ area. A dash is a figure that the stage does not give.
      - 57,630
      - 8,284
      - clean_run_1_2_gated.rst
+   * - slew-margin trial (working build of 101a804 from its shift-hold stage, 30% margin at global route)
+     - GDS, sign-off ``--only electrical,slack``
+     - +19.6 (sign-off)
+     - 0.0
+     - +8.1 (FF, sign-off)
+     - 0
+     - -
+     - -
+     - -
+     - clean_run_1_2_gated.rst

@@ -138,4 +138,8 @@ the updated kit had removed the base's slew failure.
 
 The electrical failure is one net: an AO21x1 at (117.2, 8.4) um drives a single flop at (47.0, 32.4) um, about 94 um
 away. The global-route stage repairs slew with a 15% margin on its own estimate, and this net was within it there. The
-next commit has the global-route stage buffer every data wire over 50 um as well.
+global-route stage now repairs slew with a 30% margin. A first try that also buffered every data wire over 50 um
+found 880 such wires and left setup at -19.9 ps in the stage's repair, and was stopped. With the 30% margin alone the
+stage buffered 37 nets and resized 14 cells; the second clean run's database, routed again from its shift-hold stage
+with that change in a working build, passed ``electrical`` (13 of 13) and ``slack`` (36 of 36) in sign-off
+(``--only electrical,slack``; setup +19.6 ps, hold +8.1 ps). The rest of sign-off was not run on that database.
