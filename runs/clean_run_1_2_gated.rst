@@ -134,7 +134,9 @@ Its kit-update ECO passed sign-off:
    SIGNOFF PASS fse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 with 59.26 mW, setup +5.6 ps at SS, hold +9.0 ps at FF, drop 0.55% (3.8 mV) and no DRC marker. The ECO's own repair on
-the updated kit had removed the base's slew failure.
+the updated kit had removed the base's slew failure. Its own scripts all passed: clocks in both modes at every corner,
+Vt, scan flush (5,896 flops), netlist four-state check, banned cells, spares, and change share (3 cells, 0.01%) with
+its bad input failing as it must. The make ended with exit 2 because ``fse`` and revision B had failed.
 
 The electrical failure is one net: an AO21x1 at (117.2, 8.4) um drives a single flop at (47.0, 32.4) um, about 94 um
 away. The global-route stage repairs slew with a 15% margin on its own estimate, and this net was within it there. The

@@ -24,7 +24,7 @@ and `fse_eco` to 59.2 to 59.3 mW. Two clean runs with the gates have been made (
 first (03d3a73) failed DRC on three V1 corner-spacing errors at gate clock pins, one own clock-slew item and the
 four-state RTL build, and revision B stopped at its connect step; the second (101a804), with those fixed, gave
 SIGNOFF PASS for `fse_eco` and failed `fse` on one data net's slew (352 ps against 320 ps at SS), and its revision B
-stopped at the same connect step. Commit 09cd4a3 mends the scan order that revision B needs, and the last commit raises
+stopped at the same connect step. Commit 09cd4a3 mends the scan order that revision B needs, and commit 9a1fffb raises
 the global-route stage's slew margin for the data net (section Open items). A clean `make signoff` of the current
 commit, which would be the release run, has not been made.
 
