@@ -287,7 +287,7 @@ area. A dash is a figure that the stage does not give.
      - 0
      - 56,866
      - 8,097
-     - release_1_2.rst
+     - clean_run_1_2_ungated.rst
    * - register gates, first trial (working build): gates as sinks, moved up to the feeding nets
      - tree
      - +9.1

@@ -1,5 +1,5 @@
-Clean run of release 1.2
-========================
+Clean run of release 1.2 without the register clock gates
+=========================================================
 
 ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 353c338, with an empty build folder,
 started at 14:15. Release 1.2 is not declared from it: the power goal is over its limit on every level and stands in

@@ -77,7 +77,7 @@ three include the same locked limits.
   (north of the centre), with the data-flow reason; the units are not fenced.
 
 Before and after. The release 1.1 figures come from its release run, those of release 1.2 without the register clock
-gates from the clean run of commit 353c338 (`runs/release_1_2.rst`) for `fse` and `fse_eco`, and from the first run of
+gates from the clean run of commit 353c338 (`runs/clean_run_1_2_ungated.rst`) for `fse` and `fse_eco`, and from the first run of
 release 1.2 (`runs/first_run_1_2.rst`) for `fse_revb`; the `fse` and `fse_eco` figures of the two release 1.2 runs
 without the gates are equal. The columns with gates come from the clean run of commit 03d3a73
 (`runs/clean_run_1_2_gated.rst`), whose sign-off failed on DRC; revision B has not been signed off on the gated base. Figures marked (est.) rest on the
