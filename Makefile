@@ -71,7 +71,8 @@ $(eval $(call openroad_stage,cts,cts,$(BUILD)/place.odb,$(FUNC_SDC) flow/repair.
 $(eval $(call openroad_stage,hold,hold,$(BUILD)/cts.odb,$(FUNC_SDC)))
 $(eval $(call openroad_stage,hold-shift,hold_shift,$(BUILD)/hold.odb,$(SHIFT_SDC)))
 $(eval $(call openroad_stage,grt,global_route,$(BUILD)/hold_shift.odb,$(FUNC_SDC) flow/repair.tcl))
-$(eval $(call openroad_stage,route,detail_route,$(BUILD)/global_route.odb,flow/via_guard.tcl))
+$(eval $(call openroad_stage,hold-route,hold_route,$(BUILD)/global_route.odb,$(FUNC_SDC)))
+$(eval $(call openroad_stage,route,detail_route,$(BUILD)/hold_route.odb,flow/via_guard.tcl))
 $(eval $(call openroad_stage,final,final,$(BUILD)/detail_route.odb,$(FUNC_SDC)))
 
 # GDS

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/via_guard.tcl
 
-read_db $build_dir/global_route.odb
+read_db $build_dir/hold_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $trunk_layers -]
 
