@@ -29,6 +29,26 @@ if {[info exists ::env(REVB_REROUTE_NETS)] && [file isfile $::env(REVB_REROUTE_N
   close $channel
 }
 
+# The router can stop on a pin of a net that kept its wires and has no access point (DRT-1231), when a later pass
+# rips that net up. The pins that an earlier try named are listed in REVB_REROUTE_PINS (one instance pin a line),
+# and their nets lose their wires too, so that the router gives the pins access points before its first pass.
+if {[info exists ::env(REVB_REROUTE_PINS)] && [file isfile $::env(REVB_REROUTE_PINS)]} {
+  set channel [open $::env(REVB_REROUTE_PINS)]
+  foreach pin [lsort -unique [split [string trim [read $channel]] \n]] {
+    if {$pin eq ""} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no net on pin $pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      puts "revb_route: wires of [[$iterm getNet] getName] destroyed for $pin"
+    }
+  }
+  close $channel
+}
+
 # The global route gave guides only to the nets that had lost their wires, so a marker net rerouted here gets its
 # guides from a second global route of every net without wires.
 set unguided 0

@@ -36,9 +36,10 @@ $(eval $(call eco_repair,eco_shift,eco_hold,FF,shift))
 # ROUTING AND HAND-OFF VIEWS
 # Routing is incremental first. The router can stop on a pin of an untouched net that has no access point
 # (DRT-1231): the nets of the pins that it names then lose their wires, and routing starts again from the same
-# checkpoint. If the incremental route leaves violations, the nets that its markers name lose their wires as
-# well and the incremental route is tried once more; if that too leaves violations, the whole block is routed
-# again in its guides (ECO_ROUTE_ALL). Four tries at most.
+# checkpoint, four times at most. If the incremental route leaves violations, the nets that its markers name lose
+# their wires as well and the incremental route is tried once more; if that too leaves violations, the whole block
+# is routed again in its guides (ECO_ROUTE_ALL). Eight tries at most. The clean run of 35302e1 met DRT-1231 in two
+# tries on two pins, each on a net that the route had not touched before its second pass.
 # The result is then timed on the updated kit: setup at SS, whose parasitics are kept, and hold at FF in both
 # modes.
 $(ECO)/keys/final.key: $(ECO)/eco_shift.odb $(KIT_UPDATE)/kit_update.log FORCE
@@ -48,18 +49,19 @@ $(ECO)/keys/final.key: $(ECO)/eco_shift.odb $(KIT_UPDATE)/kit_update.log FORCE
 $(ECO)/final.odb: $(ECO)/keys/final.key
 	@mkdir -p $(ECO)/logs
 	@rm -f $(ECO)/reroute_pins.txt $(ECO)/reroute_nets.txt $(ECO)/reroute_markers.txt
-	set -o pipefail; all=0; markers=0; \
-	for attempt in 1 2 3 4; do \
+	set -o pipefail; all=0; markers=0; pins=0; \
+	for attempt in 1 2 3 4 5 6 7 8; do \
 	  if ECO_ROUTE_ALL=$$all ECO_REROUTE_PINS=$(ECO)/reroute_pins.txt ECO_REROUTE_NETS=$(ECO)/reroute_nets.txt \
 	      $(ECO_TIME) $(OPENROAD) -log $(ECO)/logs/eco_route.log flow/eco_route.tcl \
 	      2>&1 | tee $(ECO)/logs/eco_route_$$attempt.out; then \
 	    break; \
 	  fi; \
+	  test $$attempt -lt 8 || exit 1; \
 	  grep -oE 'Pin [^ ]+ does not have access point' $(ECO)/logs/eco_route_$$attempt.out | cut -d' ' -f2 \
 	    > $(ECO)/reroute_new.txt; \
-	  if [ $$attempt -lt 4 ] && [ -s $(ECO)/reroute_new.txt ]; then \
-	    cat $(ECO)/reroute_new.txt >> $(ECO)/reroute_pins.txt; \
-	  elif [ $$attempt -lt 4 ] && [ $$all -eq 0 ] && grep -q 'incremental route left' $(ECO)/logs/eco_route_$$attempt.out; then \
+	  if [ $$pins -lt 4 ] && [ -s $(ECO)/reroute_new.txt ]; then \
+	    cat $(ECO)/reroute_new.txt >> $(ECO)/reroute_pins.txt; pins=$$((pins + 1)); \
+	  elif [ $$all -eq 0 ] && grep -q 'incremental route left' $(ECO)/logs/eco_route_$$attempt.out; then \
 	    if [ $$markers -eq 0 ] && [ -s $(ECO)/reroute_markers.txt ]; then \
 	      cat $(ECO)/reroute_markers.txt >> $(ECO)/reroute_nets.txt; markers=1; \
 	    else \

@@ -2,7 +2,9 @@
 # The kit-update ECO's routed database is copied as the start and revision B is joined in metal on it: spare and
 # revision cells are connected (flow/revb.tcl), the changed nets routed (flow/revb_route.tcl), and the result is
 # timed on the updated kit as the ECO's is. If the route leaves violations, the nets in its markers lose their wires
-# as well and the route is tried again from the same start, with the markers of every earlier try, three tries at most.
+# as well and the route is tried again from the same start, with the markers of every earlier try, twice at most. If
+# the router stops on a pin without an access point (DRT-1231), as the kit-update ECO's route did twice in the clean
+# run of 35302e1, that pin's net loses its wires too and the route is tried again, four times at most.
 # REVB and REVB_TIME come from scripts/revb.mk.
 
 $(REVB)/keys/start.key: $(ECO)/final.odb FORCE
@@ -25,15 +27,25 @@ $(REVB)/keys/final.key: $(REVB)/connect.odb FORCE
 
 $(REVB)/final.odb: $(REVB)/keys/final.key
 	@mkdir -p $(REVB)/logs
-	@rm -f $(REVB)/reroute_markers.txt $(REVB)/reroute_nets.txt
-	@touch $(REVB)/reroute_nets.txt
-	for attempt in 1 2 3; do \
-	  if REVB_REROUTE_NETS=$(REVB)/reroute_nets.txt $(REVB_TIME) $(OPENROAD) -log $(REVB)/logs/route_$$attempt.log \
-	      flow/revb_route.tcl; then \
+	@rm -f $(REVB)/reroute_markers.txt $(REVB)/reroute_nets.txt $(REVB)/reroute_pins.txt
+	@touch $(REVB)/reroute_nets.txt $(REVB)/reroute_pins.txt
+	set -o pipefail; markers=0; pins=0; \
+	for attempt in 1 2 3 4 5 6 7; do \
+	  rm -f $(REVB)/reroute_markers.txt; \
+	  if REVB_REROUTE_NETS=$(REVB)/reroute_nets.txt REVB_REROUTE_PINS=$(REVB)/reroute_pins.txt $(REVB_TIME) \
+	      $(OPENROAD) -log $(REVB)/logs/route_$$attempt.log flow/revb_route.tcl 2>&1 | tee $(REVB)/logs/route_$$attempt.out; then \
 	    break; \
 	  fi; \
-	  test $$attempt -lt 3 && test -s $(REVB)/reroute_markers.txt || exit 1; \
-	  cat $(REVB)/reroute_markers.txt >> $(REVB)/reroute_nets.txt; \
+	  test $$attempt -lt 7 || exit 1; \
+	  grep -oE 'Pin [^ ]+ does not have access point' $(REVB)/logs/route_$$attempt.out | cut -d' ' -f2 \
+	    > $(REVB)/reroute_new.txt; \
+	  if [ $$pins -lt 4 ] && [ -s $(REVB)/reroute_new.txt ]; then \
+	    cat $(REVB)/reroute_new.txt >> $(REVB)/reroute_pins.txt; pins=$$((pins + 1)); \
+	  elif [ $$markers -lt 2 ] && [ -s $(REVB)/reroute_markers.txt ]; then \
+	    cat $(REVB)/reroute_markers.txt >> $(REVB)/reroute_nets.txt; markers=$$((markers + 1)); \
+	  else \
+	    exit 1; \
+	  fi; \
 	done
 	ECO_DIR=$(REVB) ECO_INPUT=$@ ECO_CORNER=SS ECO_MODE=func ECO_SPEF=$(REVB)/final.spef \
 	  $(OPENROAD) -log $(REVB)/logs/final_SS_func.log flow/eco_timing.tcl
