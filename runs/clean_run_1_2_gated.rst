@@ -145,3 +145,45 @@ found 880 such wires and left setup at -19.9 ps in the stage's repair, and was s
 stage buffered 37 nets and resized 14 cells; the second clean run's database, routed again from its shift-hold stage
 with that change in a working build, passed ``electrical`` (13 of 13) and ``slack`` (36 of 36) in sign-off
 (``--only electrical,slack``; setup +19.6 ps, hold +8.1 ps). The rest of sign-off was not run on that database.
+
+Third clean run (commit 35302e1)
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 35302e1 with an empty build folder (flow inputs
+those of 9a1fffb), started at 23:10. ``fse`` was routed with no router violation in 56 minutes. Its sign-off failed on
+hold alone:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 104 s
+   FAIL  slack        34 of 36 items passed, 104 s
+           fail hold/func/FF: -0.002256 ns (at least 0), u_capture.delayed_end$_SDFF_PN0_/QN to u_decoder.u_syndrome_b.even_term[139]$_DFF_P_/SI; 1 of 13225 endpoints miss, by 0.002256 ns in all
+           fail hold/shift/FF: -0.002256 ns (at least 0), u_capture.delayed_end$_SDFF_PN0_/QN to u_decoder.u_syndrome_b.even_term[139]$_DFF_P_/SI; 1 of 13225 endpoints miss, by 0.002256 ns in all
+   PASS  drc          3 of 3 items passed, 652 s
+   SIGNOFF FAIL fse (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (sign-off): power 59.05 mW, setup +10.1 ps at SS, 52,767 cells at synthesis, 8,388 um2 of cells. The own clock
+check passed in both modes at every corner (``clk`` insertion up to 336.9 ps at SS, skew 67.4 ps), and so did every
+other own script: Vt, scan flush (16 chains, 5,896 flops), four-state RTL and netlist checks, banned cells, spares,
+power window and every bad input. The next worst hold paths at FF were +6.2, +7.8 and +8.0 ps.
+
+Cause. The failing path is a scan link from a flop on the core tree to a flop behind a register clock gate, which is
+clocked 42 ps later at FF. After the shift-hold stage the flow's estimate gave it +31.9 ps: the launching flop then
+drove six loads with 121 ps of slew. The global-route stage's slew repair, now with its 30% margin, gave five of those
+loads to a new buffer, so the scan input stayed alone on the flop's output, the launch got 28 ps faster and no later
+stage looked at hold. Fix (9eee73f): a hold stage after global routing (``flow/hold_route.tcl``), at FF on the global
+routes' parasitics, with the shift stage's 10 ps margin, locking every cell it does not touch. Run on this database it
+read the same -2.3 ps before repair, found five endpoints under the margin, inserted five buffers and ended at +10.1 ps.
+
+The kit-update ECO changed five cells. Its route stopped twice on a pin without an access point (DRT-1231), on
+``u_decoder.u_syndrome_b.even_term[71]$_DFF_P_/D`` and then on the SE pin of a capture-directory gate, each on a net
+that the route had left alone until a later pass ripped it up. The third try left 7 violations on three nets and the
+fourth, with those nets rerouted, passed. That was the loop's last try. Commit 39df8e1 gives the DRT-1231 retries a
+budget of their own (four) in the ECO's route and adds the same retry to revision B's route, which had none.
+
+Revision B's connect stage passed on this base with the scan order of 09cd4a3: 44 pin changes, 12 spare cells, the flop
+in chain 15. Its first route try left 26 violations; the second, with the marker nets rerouted, stayed at 2 to 5
+violations from its fourth pass on, between two nets that had kept their wires (``_03701_`` and ``_05789_``, a short on
+M4); the third, with those two nets rerouted as well, was at 2 violations in its pass 11 when the kernel ended it
+for want of memory, since the next clean run's kit-update ECO was routing beside it. The run was then stopped, so
+neither ``fse_eco`` nor ``fse_revb`` was signed off in it.

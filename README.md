@@ -19,14 +19,16 @@ feeds, and the colours are an attribution rather than exact hierarchy. The route
 **Release 1.1 (commit e4db1b5) is the latest release.** Release 1.2 is not declared yet. With sign-off power averaged
 over the workload set's traffic alone, release 1.2 without further change drew 61.9 mW against the 60 mW goal (clean
 run of 353c338). It now gates the clocks of the registers that hold in most cycles: 201 register clock gates of up to 20
-flops each (specification, section Register clock gating; design review P1 to P6), which bring `fse` to 58.9 to 59.0 mW
-and `fse_eco` to 59.2 to 59.3 mW. Two clean runs with the gates have been made (`runs/clean_run_1_2_gated.rst`). The
+flops each (specification, section Register clock gating; design review P1 to P6), which bring `fse` to 58.9 to 59.1 mW
+and `fse_eco` to 59.2 to 59.3 mW. Three clean runs with the gates have been made (`runs/clean_run_1_2_gated.rst`). The
 first (03d3a73) failed DRC on three V1 corner-spacing errors at gate clock pins, one own clock-slew item and the
 four-state RTL build, and revision B stopped at its connect step; the second (101a804), with those fixed, gave
-SIGNOFF PASS for `fse_eco` and failed `fse` on one data net's slew (352 ps against 320 ps at SS), and its revision B
-stopped at the same connect step. Commit 09cd4a3 mends the scan order that revision B needs, and commit 9a1fffb raises
-the global-route stage's slew margin for the data net (section Open items). A clean `make signoff` of the current
-commit, which would be the release run, has not been made.
+SIGNOFF PASS for `fse_eco` and failed `fse` on one data net's slew, and its revision B stopped at the same connect step.
+The third (35302e1) failed `fse` on one scan path's hold at FF (-2.3 ps), after the global-route stage's slew repair had
+made its launch faster; its revision B connected, and its route was still clearing two violations in its third try
+when the run was stopped. Commit 9eee73f repairs hold once more after global routing, and 39df8e1 gives the routes of
+the ECO and of revision B retries for pins without access points. A clean `make signoff` of the current commit has not
+been made yet.
 
 **Release 1.1 is commit e4db1b5.** It gates every memory clock pin and changes nothing at the ports. `make signoff` in a
 fresh clone of that commit, with an empty build folder, rebuilt both levels and gave SIGNOFF PASS for each: `fse` on the
