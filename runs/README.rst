@@ -368,3 +368,53 @@ area. A dash is a figure that the stage does not give.
      - -
      - -
      - clean_run_1_2_gated.rst
+   * - third clean run with register gates, ``fse`` (35302e1)
+     - GDS, sign-off, SIGNOFF FAIL (hold at FF, one scan path -2.3)
+     - +10.1 (sign-off)
+     - 0.0
+     - -2.3 (FF, sign-off)
+     - 0
+     - 0
+     - 59,055
+     - 8,388
+     - clean_run_1_2_gated.rst
+   * - hold stage after global route, on the third run's database (working build)
+     - global route, hold repair at FF
+     - -
+     - -
+     - -2.3 before, +10.1 after (FF, global-route estimate)
+     - -
+     - -
+     - -
+     - -
+     - clean_run_1_2_gated.rst
+   * - fourth clean run with register gates, ``fse`` (39df8e1)
+     - GDS, sign-off, SIGNOFF PASS
+     - +11.4 (sign-off)
+     - 0.0
+     - +8.0 (FF, sign-off)
+     - 0
+     - 0
+     - 59,060
+     - 8,388
+     - clean_run_1_2_gated.rst
+   * - fourth clean run with register gates, ``fse_eco`` (39df8e1)
+     - ECO, sign-off, SIGNOFF FAIL (setup at SS)
+     - -3.6 (sign-off)
+     - -27.4 (ECO's own timing)
+     - +9.0 (FF, sign-off)
+     - 0
+     - 0
+     - 59,060
+     - 8,388
+     - clean_run_1_2_gated.rst
+   * - fourth clean run with register gates, ``fse_revb`` (39df8e1)
+     - metal ECO, sign-off, SIGNOFF FAIL (setup at SS)
+     - -4.8 (sign-off)
+     - -
+     - +9.0 (FF, sign-off)
+     - 0
+     - 0
+     - -
+     - 8,388
+     - clean_run_1_2_gated.rst

@@ -187,3 +187,50 @@ violations from its fourth pass on, between two nets that had kept their wires (
 M4); the third, with those two nets rerouted as well, was at 2 violations in its pass 11 when the kernel ended it
 for want of memory, since the next clean run's kit-update ECO was routing beside it. The run was then stopped, so
 neither ``fse_eco`` nor ``fse_revb`` was signed off in it.
+
+Fourth clean run (commit 39df8e1)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 39df8e1 with an empty build folder, started at
+01:08; the run of 9eee73f begun at 00:38 was stopped at global route for it. ``fse`` passed sign-off, and so did every
+own script on it:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 206 s
+   PASS  drc          3 of 3 items passed, 803 s
+   SIGNOFF PASS fse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The hold stage after global routing read -2.3 ps before its repair, as on the third run's database, and ended at
++10.1 ps with five buffers. Figures (sign-off): setup +11.4 ps at SS (``rst_n`` to ``u_capture.region_sequence[11]``),
+hold +31.1 ps at SS and +8.0 ps at FF, power 59.05 mW over the workload window (memories 39.92 mW, clock 4.31 mW),
+drop 0.54% (3.77 mV), 52,767 cells at synthesis, 8,388 um2 of cells. Own clock check: ``clk`` insertion 269.6 to
+336.4 ps at SS, skew 66.8 ps, worst clock pin 54.2 ps at SS; ``axi_clk`` 290.9 to 303.2 ps. The spare report counts
+637 spare cells of 59,060 standard cells (1.08%). A power-only sign-off run with a copy of the configuration without
+the window gave 49.62 mW over the whole workload run.
+
+Both levels on the updated kit failed on setup at SS alone (28 passed each; frozen, DRC, LVS, bench, gatesim and
+drop passed):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 142 s
+           fail setup/func/SS: -0.00359 ns (at least 0), rst_n to u_capture.region_sequence[118]$_SDFFE_PN0P_/D; 19 of 13225 endpoints miss, by 0.02738 ns in all
+   SIGNOFF FAIL fse_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+   FAIL  slack        35 of 36 items passed, 134 s
+           fail setup/func/SS: -0.0048 ns (at least 0), out_class[1]$_SDFF_PP0_/QN to u_intervals.u_memory.u_macro/wd_in[116]; 25 of 13227 endpoints miss, by 0.0563 ns in all
+   SIGNOFF FAIL fse_revb (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's own timing of its start on the updated kit read -3.6 ps at SS. Its setup stage, with a 5 ps margin, swapped
+one AND2x2 to LVT and then read +5.1 ps, but its routed result read -3.6 ps again, on the same ``rst_n`` paths, in
+the ECO's own timing and in sign-off. Between the two, the route's third try had rerouted three clock nets named in the
+markers of the second (``axi_clk``, ``clknet_0_axi_clk`` and ``clknet_1_1_0_clk_root``), and the ``rst_n`` paths are
+timed against the mean clock arrival that the constraints measure, so a few picoseconds of clock change move them.
+That is the likely cause; it was reasoned from the reports and not isolated by a run.
+The ECO's route met DRT-1231 once, on the same gate SE pin as in the third run, and its third try passed (one cell
+changed, 0.002%). Revision B connected (44 pin changes, 12 spare cells, chain 15) and routed in two tries (56 nets).
+Its worst setup path starts at ``out_class[1]``, whose output net revision B loads with a spare gate.
+
+A working build on this run's base then ran the ECO with a 15 ps setup margin (see the runs table). The release run
+of release 1.2 has still not been made.

@@ -20,15 +20,14 @@ feeds, and the colours are an attribution rather than exact hierarchy. The route
 over the workload set's traffic alone, release 1.2 without further change drew 61.9 mW against the 60 mW goal (clean
 run of 353c338). It now gates the clocks of the registers that hold in most cycles: 201 register clock gates of up to 20
 flops each (specification, section Register clock gating; design review P1 to P6), which bring `fse` to 58.9 to 59.1 mW
-and `fse_eco` to 59.2 to 59.3 mW. Three clean runs with the gates have been made (`runs/clean_run_1_2_gated.rst`). The
-first (03d3a73) failed DRC on three V1 corner-spacing errors at gate clock pins, one own clock-slew item and the
-four-state RTL build, and revision B stopped at its connect step; the second (101a804), with those fixed, gave
-SIGNOFF PASS for `fse_eco` and failed `fse` on one data net's slew, and its revision B stopped at the same connect step.
-The third (35302e1) failed `fse` on one scan path's hold at FF (-2.3 ps), after the global-route stage's slew repair had
-made its launch faster; its revision B connected, and its route was still clearing two violations in its third try
-when the run was stopped. Commit 9eee73f repairs hold once more after global routing, and 39df8e1 gives the routes of
-the ECO and of revision B retries for pins without access points. A clean `make signoff` of the current commit has not
-been made yet.
+and `fse_eco` to 59.2 to 59.3 mW. Four clean runs with the gates have been made (`runs/clean_run_1_2_gated.rst`).
+The first (03d3a73) failed DRC on three V1 corner-spacing errors at gate clock pins, one own clock-slew item and the
+four-state RTL build, and revision B stopped at its connect step; the second (101a804) gave SIGNOFF PASS for `fse_eco`
+and failed `fse` on one data net's slew; the third (35302e1) failed `fse` on one scan path's hold at FF (-2.3 ps). The
+fourth (39df8e1) gave SIGNOFF PASS for `fse` with every own script passing, and built revision B in metal for the
+first time on the gated base, but `fse_eco` and `fse_revb` failed sign-off on setup at SS on the updated kit (-3.6 ps
+and -4.8 ps; every other check passed), after the ECO's setup stage had read +5.1 ps before its route. A clean
+`make signoff` that passes all three levels has not been made yet.
 
 **Release 1.1 is commit e4db1b5.** It gates every memory clock pin and changes nothing at the ports. `make signoff` in a
 fresh clone of that commit, with an empty build folder, rebuilt both levels and gave SIGNOFF PASS for each: `fse` on the
@@ -81,25 +80,27 @@ three include the same locked limits.
 Before and after. The release 1.1 figures come from its release run, those of release 1.2 without the register clock
 gates from the clean run of commit 353c338 (`runs/clean_run_1_2_ungated.rst`) for `fse` and `fse_eco`, and from the first run of
 release 1.2 (`runs/first_run_1_2.rst`) for `fse_revb`; the `fse` and `fse_eco` figures of the two release 1.2 runs
-without the gates are equal. The columns with gates come from the clean run of commit 03d3a73
-(`runs/clean_run_1_2_gated.rst`), whose sign-off failed on DRC; revision B has not been signed off on the gated base. Figures marked (est.) rest on the
+without the gates are equal. The columns with gates come from the fourth clean run with the gates, of commit 39df8e1
+(`runs/clean_run_1_2_gated.rst`): `fse` passed sign-off there and `fse_eco` failed on setup at SS. Revision B was
+built on the gated base in that run and failed sign-off on setup at SS (-4.8 ps); its column is still that of the
+first run of release 1.2, without the gates. Figures marked (est.) rest on the
 memories' typical-only timing views or abstract power.
 
 | Figure | 1.1 `fse` | 1.2 `fse` | 1.2 `fse` with gates | 1.1 `fse_eco` | 1.2 `fse_eco` | 1.2 `fse_eco` with gates | 1.2 `fse_revb` |
 |---|---|---|---|---|---|---|---|
-| Cells at synthesis | 51,693 | 51,654 | 52,848 | 51,693 | 51,654 | 52,848 | 51,812 (resynthesis for equivalence) |
+| Cells at synthesis | 51,693 | 51,654 | 52,767 | 51,693 | 51,654 | 52,767 | 51,812 (resynthesis for equivalence) |
 | Spare groups, cells, area | - | 49, 637, 94.3 um2 | 49, 637, 94.3 um2 | - | 49, 637, 94.3 um2 | 49, 637, 94.3 um2 | 49, 637, 94.3 um2 |
-| Placed standard cells (spares' share) | 56,679 | 56,866 (1.12%) | 57,039 (1.12%) | 56,680 | 56,867 (1.12%) | 57,041 (1.12%) | 56,867 |
-| Standard-cell area | 8,044 um2 | 8,097 um2 | 8,230 um2 | 8,044 um2 | 8,097 um2 | 8,230 um2 | 8,097 um2 |
-| Setup slack, SS / FF (est.) | +21.4 / +248.8 ps | +17.6 / +262.9 ps | +17.5 / +264.4 ps | +8.4 / +236.9 ps | +5.3 / +249.5 ps | +7.7 / +247.2 ps | +5.8 / +249.1 ps |
-| Hold slack, SS / FF (est.) | +23.9 / +6.0 ps | +26.9 / +8.6 ps | +24.9 / +8.2 ps | +24.1 / +6.1 ps | +27.1 / +8.7 ps | +25.8 / +8.9 ps | +27.1 / +8.7 ps |
-| `clk` / `axi_clk` insertion max, SS | 282.6 / 285.9 ps | 282.8 / 281.9 ps | 315.9 / 306.8 ps | 286.4 / 288.6 ps | 286.2 / 284.9 ps | 320.6 / 310.1 ps | 286.2 / 284.7 ps |
-| Skew, SS | 27.1 ps | 27.1 ps | 62.9 ps | 26.6 ps | 27.7 ps | 64.5 ps | 27.7 ps |
-| Worst clock-tree pin slew, SS | 52.5 ps | 50.1 ps | 60.5 ps (over the 60 ps limit) | 53.3 ps | 50.9 ps | 61.8 ps (over the 60 ps limit) | 51.1 ps |
-| Power over the workload set's traffic, TT (est.) | 61.9 mW | 61.9 mW | 58.9 mW | 62.2 mW | 62.2 mW | 59.2 mW | 62.2 mW |
-| Power over the whole workload run, TT (est.) | 52.8 mW | 52.9 mW | not run | 53.0 mW | not run | not run | not run |
-| Static drop, worst rail (est.) | 0.49% | 0.52% (3.7 mV) | 0.57% (4.0 mV) | 0.49% | 0.52% (3.7 mV) | 0.58% (4.1 mV) | 0.52% (3.7 mV) |
-| Standard cells changed against the start | - | - | - | 0.005% (1 added, 2 resized) | 0.002% (1 added) | 0.01% (2 added, 1 resized) | 0 |
+| Placed standard cells (spares' share) | 56,679 | 56,866 (1.12%) | 59,060 (1.08%) | 56,680 | 56,867 (1.12%) | 59,060 (1.08%) | 56,867 |
+| Standard-cell area | 8,044 um2 | 8,097 um2 | 8,388 um2 | 8,044 um2 | 8,097 um2 | 8,388 um2 | 8,097 um2 |
+| Setup slack, SS / FF (est.) | +21.4 / +248.8 ps | +17.6 / +262.9 ps | +11.4 / +193.7 ps | +8.4 / +236.9 ps | +5.3 / +249.5 ps | -3.6 / +179.3 ps (sign-off fails) | +5.8 / +249.1 ps |
+| Hold slack, SS / FF (est.) | +23.9 / +6.0 ps | +26.9 / +8.6 ps | +31.1 / +8.0 ps | +24.1 / +6.1 ps | +27.1 / +8.7 ps | +31.8 / +9.0 ps | +27.1 / +8.7 ps |
+| `clk` / `axi_clk` insertion max, SS | 282.6 / 285.9 ps | 282.8 / 281.9 ps | 336.4 / 303.2 ps | 286.4 / 288.6 ps | 286.2 / 284.9 ps | 341.0 / 306.3 ps | 286.2 / 284.7 ps |
+| Skew, SS | 27.1 ps | 27.1 ps | 66.8 ps | 26.6 ps | 27.7 ps | 68.5 ps | 27.7 ps |
+| Worst clock-tree pin slew, SS | 52.5 ps | 50.1 ps | 54.2 ps | 53.3 ps | 50.9 ps | 57.7 ps | 51.1 ps |
+| Power over the workload set's traffic, TT (est.) | 61.9 mW | 61.9 mW | 59.1 mW | 62.2 mW | 62.2 mW | 59.3 mW | 62.2 mW |
+| Power over the whole workload run, TT (est.) | 52.8 mW | 52.9 mW | 49.6 mW | 53.0 mW | not run | not run | not run |
+| Static drop, worst rail (est.) | 0.49% | 0.52% (3.7 mV) | 0.54% (3.8 mV) | 0.49% | 0.52% (3.7 mV) | 0.55% (3.8 mV) | 0.52% (3.7 mV) |
+| Standard cells changed against the start | - | - | - | 0.005% (1 added, 2 resized) | 0.002% (1 added) | 0.002% (1 resized) | 0 |
 | Spares used, nets changed, layers touched | - | - | - | - | - | - | 12 spare cells, 44 pin changes on 33 nets, 283 nets rerouted (markers included); wires on M2 to M7 only, base layers and V7 to M9 unchanged (frozen) |
 
 The release 1.1 window figures were measured on the release 1.1 database with the release 1.2 configuration; the
@@ -207,15 +208,17 @@ name each view, the run and kit that it comes from, and what the chip needs from
 
 ## Open items and what was not run
 
-- Release 1.2 is not declared, and no `signoff run --release` was run on it. The last clean run (101a804) failed
-  `fse` on the slew of one data net, an AO21x1 driving a flop 94 um away (272 ps in the global routes' estimate, 352 ps
-  routed). The current commit repairs slew at global route with a 30% margin in place of 15%; that change has been
-  tried only in a working build (see the run record for what was run). The scan-order fix for revision B (09cd4a3)
-  has been checked by `make gpl` and the floorplan check only. Revision B has not been built on the gated base, and
-  `runs/signoff.csv` holds no row of the gated design or of `fse_revb`.
-- Power with the gates is 58.9 mW (`fse`) and 59.2 mW (`fse_eco`) against 60 mW, so the margin is 0.8 to 1.1 mW; the
+- Release 1.2 is not declared, and no `signoff run --release` was run on it. In the last clean run (39df8e1) `fse`
+  passed and `fse_eco` and `fse_revb` failed on setup at SS on the updated kit (-3.6 ps on `rst_n` paths into the capture
+  directory, -4.8 ps from `out_class[1]` to the interval memory). The ECO's setup stage had read +5.1 ps with its 5 ps
+  margin; its route then rerouted three clock nets for markers, the likely cause of the loss. A working build of that
+  run's base tried the ECO with a 15 ps setup margin (see the run record). `runs/signoff.csv` holds no row of the
+  gated design or of `fse_revb`.
+- The routes of the ECO and of revision B stop now and then on a pin without an access point (DRT-1231), on nets that
+  they had not touched, and they retry with that pin's net rerouted; each retry costs a route of 5 to 15 minutes.
+- Power with the gates is 58.9 to 59.1 mW (`fse`) and 59.2 to 59.3 mW (`fse_eco`) against 60 mW, so the margin is 0.7 to 1.1 mW; the
   memories take 39.9 mW of it (32 mW fixed figures, abstract power).
-- Register clock gates lengthen the clock arrival spread of `clk` from 27 ps to 63 ps at SS (limit 80 ps), since the
+- Register clock gates lengthen the clock arrival spread of `clk` from 27 ps to 63 to 69 ps at SS (limit 80 ps), since the
   flops behind a gate are clocked one gate delay after the other flops of their leaf.
 - The routes of revision B and of the kit-update ECO leave spacing markers on nets that keep their wires, clock nets
   among them, which later tries clear by rerouting the marker nets. Revision B rerouted some untouched nets that way
