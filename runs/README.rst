@@ -401,7 +401,7 @@ area. A dash is a figure that the stage does not give.
    * - fourth clean run with register gates, ``fse_eco`` (39df8e1)
      - ECO, sign-off, SIGNOFF FAIL (setup at SS)
      - -3.6 (sign-off)
-     - -27.4 (ECO's own timing)
+     - -27.4 (sign-off)
      - +9.0 (FF, sign-off)
      - 0
      - 0
