@@ -232,5 +232,10 @@ The ECO's route met DRT-1231 once, on the same gate SE pin as in the third run, 
 changed, 0.002%). Revision B connected (44 pin changes, 12 spare cells, chain 15) and routed in two tries (56 nets).
 Its worst setup path starts at ``out_class[1]``, whose output net revision B loads with a spare gate.
 
+Every own script passed on both levels: clocks in both modes at every corner (``clk`` insertion up to 341.0 ps at SS,
+skew 68.5 ps, worst clock pin 57.7 ps), Vt, scan flush (5,896 flops on ``fse_eco``; 5,897 on ``fse_revb``, whose used
+spare flop is on chain 15, now 369 long), netlist four-state check, banned cells, spares, and change share (one cell,
+0.002%, on ``fse_eco``; none on ``fse_revb`` against its start, limit 0).
+
 A working build on this run's base then ran the ECO with a 15 ps setup margin (see the runs table). The release run
 of release 1.2 has still not been made.
