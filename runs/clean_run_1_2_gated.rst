@@ -237,5 +237,9 @@ skew 68.5 ps, worst clock pin 57.7 ps), Vt, scan flush (5,896 flops on ``fse_eco
 spare flop is on chain 15, now 369 long), netlist four-state check, banned cells, spares, and change share (one cell,
 0.002%, on ``fse_eco``; none on ``fse_revb`` against its start, limit 0).
 
-A working build on this run's base then ran the ECO with a 15 ps setup margin (see the runs table). The release run
-of release 1.2 has still not been made.
+A working build on this run's base then ran the ECO with a 15 ps setup margin. Its setup stage found 61 endpoints
+under the margin and ended at +15.3 ps in its own estimate with 9 buffers and 11 resized cells; 49 cells differed from
+the start after the hold stages, and the route took 1,122 untouched nets near them as well. The route met DRT-1231 on
+two scan-enable pins in turn (``u_capture.region_onehot[5]`` and the capture-directory gate seen before) and was in
+its third try, at 2,830 violations after the first pass, when it was stopped at the session's end. That margin was
+therefore not judged by sign-off and is not in the flow. The release run of release 1.2 has still not been made.

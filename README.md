@@ -212,7 +212,8 @@ name each view, the run and kit that it comes from, and what the chip needs from
   passed and `fse_eco` and `fse_revb` failed on setup at SS on the updated kit (-3.6 ps on `rst_n` paths into the capture
   directory, -4.8 ps from `out_class[1]` to the interval memory). The ECO's setup stage had read +5.1 ps with its 5 ps
   margin; its route then rerouted three clock nets for markers, the likely cause of the loss. A working build of that
-  run's base tried the ECO with a 15 ps setup margin (see the run record). `runs/signoff.csv` holds no row of the
+  run's base tried the ECO with a 15 ps setup margin; its route had not ended when it was stopped, so the margin is not
+  judged and not in the flow (see the run record). `runs/signoff.csv` holds no row of the
   gated design or of `fse_revb`.
 - The routes of the ECO and of revision B stop now and then on a pin without an access point (DRT-1231), on nets that
   they had not touched, and they retry with that pin's net rerouted; each retry costs a route of 5 to 15 minutes.
