@@ -241,5 +241,5 @@ A working build on this run's base then ran the ECO with a 15 ps setup margin. I
 under the margin and ended at +15.3 ps in its own estimate with 9 buffers and 11 resized cells; 49 cells differed from
 the start after the hold stages, and the route took 1,122 untouched nets near them as well. The route met DRT-1231 on
 two scan-enable pins in turn (``u_capture.region_onehot[5]`` and the capture-directory gate seen before) and was in
-its third try, at 2,830 violations after the first pass, when it was stopped at the session's end. That margin was
+its third try, at 2,830 violations after the first pass, when it was stopped. That margin was
 therefore not judged by sign-off and is not in the flow. The release run of release 1.2 has still not been made.
