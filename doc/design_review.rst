@@ -272,8 +272,8 @@ run that covers it. Bench runs are named by their plusargs.
      - The revision B script must map the write logic cell by cell and find the existing nets without relying on names
        that synthesis and repair may change.
      - minor
-     - ``flow/revb.tcl`` finds the write strobe, the configuration reset and the data bit from the OA21 and AOI21
-       next-state cells of ``cfg_capture_hold`` and maps the bit onto INVx2, AOI22x1, NOR2x1 with the tie as the
+     - ``flow/revb.tcl`` finds the write term of either polarity, the configuration reset and the data bit from the OA21
+       and AOI21 next-state cells of ``cfg_capture_hold`` and maps the bit onto INVx2, AOI22x1, NOR2x1 with the tie as the
        reset's complement, and AND2x2. It stops when the structure is not found.
      - Equivalence of ``fse_revb`` with the patched RTL synthesized again (``make signoff-revb``)
    * - N7

@@ -180,7 +180,8 @@ AXI4-Lite port
 
 The port has 16-bit byte addresses and 32-bit data and follows AXI4-Lite. It has no ``AWPROT`` or ``ARPROT``. It handles one
 transaction at a time. ``AWREADY`` and ``WREADY`` are asserted together, in one cycle, once both ``AWVALID`` and ``WVALID``
-are high. When a write and a read are both presented while the port is idle, the write is taken first. ``WSTRB`` selects the
+are high. A register or ``CLEAR`` takes a write at the edge of its handshake, and only with ``s_axi_aresetn`` high there.
+When a write and a read are both presented while the port is idle, the write is taken first. ``WSTRB`` selects the
 bytes written in read-write registers. Address bits 1 and 0 are ignored.
 
 .. list-table::
@@ -523,8 +524,9 @@ dropped. That codeword
 is a fragment. It gets no outcome and no sequence number and increments ``LOST_CODEWORDS``.
 
 ``s_axi_aresetn`` resets the AXI domain. It must stay low for at least 4 ``axi_clk`` cycles. While it is low, the port accepts
-nothing and ``BVALID`` and ``RVALID`` are low. The core sees it one ``axi_clk`` cycle later and drops any pending request. The
-engine keeps running on its last configuration.
+nothing and ``BVALID`` and ``RVALID`` are low. A write whose ``AWREADY`` and ``WREADY`` were raised but whose handshake
+edge finds ``s_axi_aresetn`` low is not taken: it gets no response, changes no register and starts no clear. The core sees
+the reset one ``axi_clk`` cycle later and drops any pending request. The engine keeps running on its last configuration.
 
 The configuration registers (``CONTROL``, ``INTERVAL_LENGTH``, ``SCRATCH``) and ``CLEAR`` take their reset values only when
 both resets are low at the same ``axi_clk`` edge. They keep their values through either reset alone. At power-up both resets

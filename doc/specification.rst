@@ -682,10 +682,12 @@ each pass it reads ``MISCORRECTED``, the interval counts and the directory (find
 ``flow/revb.tcl`` makes the change in metal on a copy of the ``fse_eco`` database. The register group is the unused
 spare group on ``axi_clk`` nearest the flop of ``CONTROL`` bit 0 (``cfg_capture_hold``), and the two outcome groups are
 the unused groups nearest the flop of ``out_class[1]``. The script finds the existing nets by structure (finding N6).
-The next state of ``cfg_capture_hold`` is an OA21 of its write term and an AOI21 hold term, and the write strobe of
-``CONTROL`` byte 0 (``write_n``, low while it is written) is the one net that both cells share, seen through buffers.
-The hold term's other input is the configuration reset. The written data is the QN of ``access_data[1]``, and the
-outcome registers are found at the inputs of their port buffers.
+The next state of ``cfg_capture_hold`` is an OA21 of its write term and an AOI21 hold term, and the write term of
+``CONTROL`` byte 0 is the one net that both cells share, seen through buffers. Synthesis may give it either polarity:
+the OA21's other input comes from the stored bit when the term is high while the byte is written, and from
+``access_data[0]`` when it is low (``write_n``). The script stops on any other structure. The hold term's other input is
+the configuration reset. The written data is the QN of ``access_data[1]``, and the outcome registers are found at the
+inputs of their port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +704,7 @@ outcome registers are found at the inputs of their port buffers.
    * - write select
      - INVx2
      - register
-     - ``write_n`` in, its complement out
+     - the write term in, its complement out; ``write_n`` is whichever of the two is low while the byte is written
    * - write multiplexer
      - AOI22x1
      - register

@@ -168,8 +168,10 @@ proc clock_root {iterm} {
 set ::touched {}
 
 # EXISTING NETS
-# CONTROL bit 0 is the pattern for bit 1. Its next state is OA21(~data, write_n, AOI21(~bit, write_n, reset)),
-# where write_n is low while byte 0 of CONTROL is written and reset is the configuration reset.
+# CONTROL bit 0 is the pattern for bit 1. Its next state is OA21(u, w, AOI21(v, w, reset)), where w is the write term
+# of byte 0 of CONTROL and reset is the configuration reset. Synthesis gives w either polarity: with w low while the
+# byte is written, u is the data bit and v the complement of the stored bit; with w high while it is written, u is the
+# stored bit and v the complement of the data bit. The flop behind u tells which.
 set hold_flop [find_inst cfg_capture_hold]
 set next_state [logic_driver [pin_net $hold_flop D]]
 if {![string match OA21x* [master_of $next_state]]} {
@@ -179,23 +181,53 @@ set keep_term [logic_driver [pin_net $next_state B]]
 if {![string match AOI21x* [master_of $keep_term]]} {
   error "revb: cfg_capture_hold's hold term comes from [master_of $keep_term], not an AOI21"
 }
-# Repair may have swapped the like inputs of either cell, so write_n is found as the one net that both share.
-set write_n ""
+# Repair may have swapped the like inputs of either cell, so w is found as the one net that both share.
+set write_term ""
+set other_pin ""
 foreach pin {A1 A2} {
   set candidate [unbuffered [pin_net $next_state $pin]]
   foreach other {A1 A2} {
     if {[unbuffered [pin_net $keep_term $other]] eq $candidate} {
-      set write_n $candidate
+      set write_term $candidate
+      set other_pin [expr {$pin eq "A1" ? "A2" : "A1"}]
     }
   }
 }
-if {$write_n eq ""} {
+if {$write_term eq ""} {
   error "revb: the write term of cfg_capture_hold is not shared by its OA21 and AOI21"
 }
+
+# The flop that drives a net through inverters and buffers.
+proc source_flop {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match DFF* [master_of $inst]]} {
+      return $inst
+    }
+    if {![string match BUF* [master_of $inst]] && ![string match INV* [master_of $inst]]} {
+      return ""
+    }
+    set net [pin_net $inst A]
+  }
+}
+
+set data_flop [find_inst {u_axi_port.access_data[0]}]
+set u_flop [source_flop [pin_net $next_state $other_pin]]
+if {$u_flop eq $data_flop} {
+  set write_active_high 0
+} elseif {$u_flop eq $hold_flop} {
+  set write_active_high 1
+} else {
+  error "revb: the OA21 of cfg_capture_hold has neither its data bit nor its stored bit beside the write term"
+}
 set configuration_reset [pin_net $keep_term B]
-set data_flop [find_inst {u_axi_port.access_data[1]}]
-set data_n [pin_net $data_flop QN]
-puts "revb: write_n [$write_n getName], reset [$configuration_reset getName], data_n [$data_n getName]"
+set data_n [pin_net [find_inst {u_axi_port.access_data[1]}] QN]
+puts "revb: write term [$write_term getName] (high while written: $write_active_high),\
+  reset [$configuration_reset getName], data_n [$data_n getName]"
 
 # Outcome registers, each seen at the input of its port buffer.
 proc port_input {port} {
@@ -225,9 +257,18 @@ set register_flop [$block findInst ${register_group}_flop_a]
 set register_low [$block findNet ${register_group}_low]
 set bit_n [new_net cfg_undetected_class_n]
 connect $register_flop QN $bit_n
-set write [new_net revb_control_write]
-connect [$block findInst ${register_group}_inv] A $write_n
-connect [$block findInst ${register_group}_inv] Y $write
+# The group's inverter gives the write term's complement.
+if {$write_active_high} {
+  set write $write_term
+  set write_n [new_net revb_control_write_n]
+  connect [$block findInst ${register_group}_inv] A $write
+  connect [$block findInst ${register_group}_inv] Y $write_n
+} else {
+  set write_n $write_term
+  set write [new_net revb_control_write]
+  connect [$block findInst ${register_group}_inv] A $write_n
+  connect [$block findInst ${register_group}_inv] Y $write
+}
 set write_mux [new_net revb_control_mux]
 set aoi [$block findInst ${register_group}_aoi22]
 connect $aoi A1 $write

@@ -180,10 +180,14 @@ module fse_axi_port (
   assign access_base = value_base(access_kind, access_address);
 
   // REGISTER FILE
+  // A register or a clear takes a write only at the edge of its handshake with s_axi_aresetn high. s_axi_aresetn
+  // alone does not reset the register file, so the enable carries it.
+  logic        write_handshake;
   logic        register_write;
   logic [31:0] register_data;
 
-  assign register_write = state == WRITE_ACCEPT && (access_kind == LOCAL_READ_WRITE || access_kind == LOCAL_CLEAR);
+  assign write_handshake = state == WRITE_ACCEPT && s_axi_aresetn && s_axi_awvalid && s_axi_wvalid;
+  assign register_write = write_handshake && (access_kind == LOCAL_READ_WRITE || access_kind == LOCAL_CLEAR);
 
   fse_registers u_registers (
     .axi_clk             (axi_clk),

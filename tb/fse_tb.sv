@@ -1457,6 +1457,23 @@ module fse_tb;
     s_axi_aresetn = 1;
   endtask
 
+  // s_axi_aresetn low for 4 axi_clk edges from the core cycle after a request
+  // The reset is driven from a process of its own, because Verilator 5.046 does not settle the port's combinational
+  // logic after a run task changes an input, so a gate on the reset would still read the old value at the next edge.
+  bit cut_reset_request = 0;
+  int cut_reset_edges = 0;
+
+  always @(negedge clk)
+    if (cut_reset_request) begin
+      cut_reset_request = 0;
+      cut_reset_edges = 5;
+      s_axi_aresetn = 0;
+    end else if (cut_reset_edges > 0 && divider) begin
+      cut_reset_edges = cut_reset_edges - 1;
+      if (cut_reset_edges == 0)
+        s_axi_aresetn = 1;
+    end
+
   // RUNS
   class bench_runs;
 
@@ -3326,6 +3343,42 @@ module fse_tb;
       wait_quiet();
       expect_read(DIRECTORY_ADDRESS + 16'(8 * region) + 16'h4, directory_value(region) >> 32, OKAY,
                   "directory sequence after an AXI reset emptied the latch");
+
+      // writes cut by an AXI reset
+      // The port sees the write at one axi_clk edge and would take it at the next, but s_axi_aresetn falls in between
+      // and the manager drops AWVALID and WVALID, so no write took place and no register may change.
+      for (int k = 0; k < 4; k++) begin
+        logic [15:0] address;
+        logic [31:0] value;
+
+        case (k)
+          0: address = SCRATCH_ADDRESS;
+          1: address = CONTROL_ADDRESS;
+          2: address = LENGTH_ADDRESS;
+          default: address = CLEAR_ADDRESS;
+        endcase
+        case (k)
+          0: value = ~scratch_value;
+          1: value = {31'b0, !control_hold};
+          2: value = {8'b0, ~interval_length};
+          default: value = 32'h0000_0002;
+        endcase
+        wait_port_idle();
+        fork
+          axi_write_raw(address, value, 4'hF, response, dropped);
+          begin
+            while (s_axi_awvalid !== 1'b1)
+              @(negedge probe);
+            cut_reset_request = 1;
+            while (cut_reset_request || cut_reset_edges > 0)
+              @(negedge probe);
+          end
+        join
+        if (!dropped)
+          fail($sformatf("write to %h answered (response %0d) although s_axi_aresetn fell before its handshake", address,
+                         response));
+        check_configuration($sformatf("write to %h cut by an AXI reset", address));
+      end
 
       check_everything(8, "reset_axi");
     endtask

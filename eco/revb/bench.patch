@@ -150,7 +150,7 @@
      end else if (address == LENGTH_ADDRESS) begin
        low = interval_length;
      end else if (address == SCRATCH_ADDRESS) begin
-@@ -1464,7 +1481,7 @@
+@@ -1481,7 +1498,7 @@
        logic [31:0] data;
  
        expect_read(ID_ADDRESS, ID_VALUE, OKAY, {what, ": ID"});
@@ -159,7 +159,7 @@
        expect_read(LENGTH_ADDRESS, {8'b0, interval_length}, OKAY, {what, ": INTERVAL_LENGTH"});
        expect_read(SCRATCH_ADDRESS, scratch_value, OKAY, {what, ": SCRATCH"});
        read_okay(CLEAR_ADDRESS, data, {what, ": CLEAR"});
-@@ -1986,7 +2003,7 @@
+@@ -2003,7 +2020,7 @@
              expect_live_count(slot, index, "count during traffic");
            end
            6: begin
@@ -168,7 +168,7 @@
              expect_read(LENGTH_ADDRESS, {8'b0, interval_length}, OKAY, "INTERVAL_LENGTH during traffic");
            end
            default: wait_cycles(random_range(1, 40));
-@@ -3356,7 +3373,7 @@
+@@ -3409,7 +3426,7 @@
      task random_configuration();
        write_register(SCRATCH_ADDRESS, $urandom);
        write_register(LENGTH_ADDRESS, random_range(1, 30));
@@ -177,7 +177,7 @@
      endtask
  
      task run_reset_min();
-@@ -3401,7 +3418,7 @@
+@@ -3454,7 +3471,7 @@
            check_configuration("after a minimum AXI reset in mid-traffic");
            wait_cycles(1000);
            both_resets(8, 4);
@@ -186,7 +186,7 @@
              fail("bench: both resets should return the configuration to reset values");
            check_configuration("after minimum resets together in mid-traffic");
          end
-@@ -3506,7 +3523,8 @@
+@@ -3559,7 +3576,8 @@
              s_axi_aresetn = 1;
            end
          join
@@ -196,7 +196,7 @@
            reset_count++;
          wait_cycles(8);
          check_configuration($sformatf("rst_n %0d cycles from s_axi_aresetn", offset));
-@@ -3670,6 +3688,122 @@
+@@ -3723,6 +3741,122 @@
        check_everything(4, "clear");
      endtask
  
@@ -319,7 +319,7 @@
      function int case_length(int width);
        for (int line = 0; line < CASE_LINES; line++) begin
          case (width)
-@@ -3730,9 +3864,9 @@
+@@ -3783,9 +3917,9 @@
        longint at;
        stimulus_t item;
  
@@ -332,7 +332,7 @@
        lines = case_length(47);
        outcome_count = case_length(37);
        access_count = case_length(108);
-@@ -3822,6 +3956,7 @@
+@@ -3875,6 +4009,7 @@
          "reset_min": run_reset_min();
          "clear": run_clear();
          "preload": run_preload();
@@ -342,7 +342,7 @@
      endtask
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -75,6 +75,12 @@
+@@ -77,6 +77,12 @@
         incremented across bit 19 and into saturation, bins 13 to 15 carried by one codeword between a low-half read and
         the high-half read from the latch, the first interval end over a preloaded entry, and a clear of every memory
         over nonzero words
@@ -355,7 +355,7 @@
  
  Since the capture memories have no reset value and no clear walk, the capture run writes every word before it
  compares any, so a write to a wrong word shows as a word that lost its older data.
-@@ -194,4 +200,5 @@
+@@ -203,4 +209,5 @@
     verilator --binary --timing --top-module fse_tb rtl/fse_gf_pkg.sv rtl/*.sv tb/macros/*.sv tb/fse_reference.sv tb/fse_tb.sv
  
  The clock gate instantiates an ASAP7 cell, so a build outside ``signoff`` also needs a model of that cell. Runs start from

@@ -16,7 +16,7 @@
      .cfg_interval_length  (cfg_interval_length),
      .clear_request        (clear_request),
      .clear_done           (clear_done),
-@@ -184,7 +186,7 @@
+@@ -186,7 +188,7 @@
      .dec_length           (dec_length),
      .dec_match            (dec_match),
      .out_valid            (out_valid),
@@ -25,7 +25,7 @@
      .out_errors           (out_errors),
      .out_corrected        (out_corrected),
      .out_frame_starts     (out_frame_starts),
-@@ -196,6 +198,13 @@
+@@ -198,6 +200,13 @@
      .outcome_frame_starts (outcome_frame_starts)
    );
  
@@ -49,8 +49,8 @@
    output logic [23:0]  cfg_interval_length,
    output logic [4:0]   clear_request,
    input  logic [4:0]   clear_done,
-@@ -186,18 +187,19 @@
-   assign register_write = state == WRITE_ACCEPT && (access_kind == LOCAL_READ_WRITE || access_kind == LOCAL_CLEAR);
+@@ -190,18 +191,19 @@
+   assign register_write = write_handshake && (access_kind == LOCAL_READ_WRITE || access_kind == LOCAL_CLEAR);
  
    fse_registers u_registers (
 -    .axi_clk             (axi_clk),
