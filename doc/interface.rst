@@ -415,9 +415,9 @@ read waits while the bin update of an outcome is in progress.
 Intervals
 ---------
 
-An interval is ``INTERVAL_LENGTH`` outcomes. During an interval the block sums four counts: uncorrectable codewords (failed),
+An interval is ``INTERVAL_LENGTH`` outcomes. During an interval the block sums four counts: uncorrectable codewords,
 miscorrected codewords, corrected symbols (``out_corrected`` of every outcome) and lost frames (``out_frame_starts`` of every
-failed codeword). When the number of outcomes in the interval reaches ``INTERVAL_LENGTH``, the four counts are written to
+uncorrectable or miscorrected codeword). When the number of outcomes in the interval reaches ``INTERVAL_LENGTH``, the four counts are written to
 entry ``INTERVAL_STATUS[7:0]``, the next-entry number advances modulo 256, and the counts and the position restart at zero.
 Setting ``INTERVAL_LENGTH`` at or below the current position ends the interval at the next outcome. With
 ``INTERVAL_LENGTH`` at 0 the position saturates at 2^24 - 1. Each count is 32 bits wide and
@@ -447,8 +447,9 @@ codeword, each slot in its own memory, three records to a word in arrival order.
 
 Unused record fields of a partial word are zero. Words of a region beyond its stored records keep older data. A codeword takes a region at its first counted record, from a pointer that
 steps round the 16 regions. It takes the next region from the pointer on that is not open, so kept regions are reused oldest
-first, and the pointer then moves to the region after it. A region that an outcome or an early end mark frees becomes a
-candidate one cycle later. While ``CAPTURE_HOLD`` is set, it takes only a free region. A codeword that finds no region is not captured. Once the
+first, and the pointer then moves to the region after it. A region that an outcome frees or keeps is a candidate for a
+codeword whose first counted record comes in the cycle before the outcome's ``out_valid`` cycle or later, and one that an
+early end mark frees for a first record in the cycle after the end mark or later. While ``CAPTURE_HOLD`` is set, it takes only a free region. A codeword that finds no region is not captured. Once the
 codeword ends, the region is open until its outcome. A corrected outcome frees it. A failed outcome keeps it and records the
 class. An early codeword frees its region at its end mark. A failed codeword without a region increments
 ``MISSED_CAPTURES``.
@@ -476,6 +477,10 @@ its walk are not counted. A counter clear sets
 the eight counters to zero in one cycle. A walk cut by ``rst_n`` starts again from the first word after ``rst_n`` ends. A
 write of 1 to a bit that is already set has no effect.
 
+A read whose AR handshake follows the B response of a write to ``CLEAR`` sees the clear. A bit reads 1 until at most 8
+core cycles after its walk length (128, 128 or 256 cycles, none for the capture and counter clears) has passed from the
+write's handshake, unless ``rst_n`` restarts the walk.
+
 Requests that meet
 ------------------
 
@@ -487,10 +492,12 @@ Requests that meet
      - Outcome
    * - per-index count memory
      - record increment and AXI read of the same word
-     - the increment wins, the read waits for a free cycle and returns the count with every earlier increment in it
+     - the increment wins, the read waits for a free cycle and returns the count with every record given up to the cycle
+       of its AR handshake; records given while it waits may be in it or not
    * - codeword histogram
      - bin update and AXI read
-     - the update wins, the read follows and returns the count with the update in it
+     - the update wins, the read follows and returns the count with every outcome whose ``out_valid`` cycle is at or
+       before the cycle of its AR handshake
    * - interval memory
      - interval end and AXI read of the same entry
      - the write wins, the read follows and returns the new entry
@@ -503,6 +510,23 @@ Requests that meet
    * - counters and directory
      - update and AXI read in one cycle
      - the read returns the value before the update
+   * - counters, ``INTERVAL_STATUS``, ``INTERVAL_POSITION``, directory entries
+     - an outcome, record or end mark and an AXI read
+     - they take an outcome within 2 core cycles of its ``out_valid`` cycle, and a record or end mark within 4 core cycles
+       of the cycle in which it is given. A read returns their values at one core cycle between its AR handshake and its
+       ``RVALID``
+   * - ``CONTROL``, ``INTERVAL_LENGTH``
+     - a write and the record or outcome that uses it
+     - the write acts on every record and outcome from the fourth core cycle after its handshake; one in the handshake
+       cycle or the three after it may see the old or the new value
+   * - capture directory
+     - a capture clear and the outcome that keeps a region
+     - a clear whose write handshake is in or after the outcome's ``out_valid`` cycle frees the region; an earlier one
+       leaves it kept
+   * - capture directory
+     - a capture clear and a first record while ``CAPTURE_HOLD`` is set
+     - the regions that the clear frees are candidates for a first record given in or after the cycle of the clear's
+       write handshake
    * - ``CLEAR``
      - AXI write and the core's done report in one cycle
      - the done report clears the bits that were set before the write, the write sets its bits
@@ -515,7 +539,8 @@ Resets
 
 ``rst_n`` resets the core domain. It must stay low for at least 8 core cycles. Records and an end mark given in the
 last cycle before ``rst_n`` falls are discarded with the pipeline. Increments of earlier records still reach the per-index
-counts. While it is low, records are ignored, outcomes
+counts. An outcome that has left the block, the one given in the cycle in which ``rst_n`` is first sampled low included,
+still updates its histogram bin and writes the interval entry that it ends. While it is low, records are ignored, outcomes
 are not given, and AXI accesses whose action lies in the core (core reads and writes to ``CLEAR``) are held off without
 ``AWREADY``, ``WREADY`` or ``ARREADY``. Accesses to AXI-domain registers go on, and reads are still taken while a write to ``CLEAR`` waits. A core read
 that is out when ``rst_n`` falls, or that is accepted in the cycle in which it falls, completes with SLVERR. A write to

@@ -41,7 +41,8 @@ dropped, and the register length L is kept in full (0 to 30):
        lambda = lambda'
 
 L never falls, so once L exceeds 15 the codeword is uncorrectable whatever the dropped terms would have done. While L stays at
-15 or below, the locator and b have degree 15 or less and nothing is dropped. lambda[0] is never zero.
+15 or below the locator has degree 15 or less. b can pass degree 15 and is then cut, but a cut b meets a nonzero
+discrepancy only in an iteration that takes L above 15, so no class changes. lambda[0] is never zero.
 
 The Chien search counts the positions i in 0 to 543 at which lambda(alpha^-(543 - i)) = 0. Roots among the 479 positions
 that the shortened code does not use are not counted. The classification then follows the table in the interface
@@ -99,8 +100,10 @@ Structure
      -
 
 Codeword information (N, frame starts, sequence number) waits beside the decoder in a four-entry FIFO, so outcomes leave in
-order at a fixed latency. The latencies in the table are those planned at P = 17. The built decoder takes 16 cycles in the syndrome units, 1 to
-combine, 31 in the solver and 37 in the Chien search at P = 16, and the intake 2.
+order at a fixed latency. A unit's latency counts the cycles from the cycle in which its input is valid to the cycle in
+which its output is, so the latencies of a path add up. The latencies in the table are those planned at P = 17, 88 in all.
+The built block takes 2 cycles in the intake, 16 in the syndrome units, 1 to combine, 31 in the solver, 37 in the Chien
+search at P = 16 and 1 to the outcome register, 88 in all.
 
 Chien parallelism
 ~~~~~~~~~~~~~~~~~
@@ -111,7 +114,9 @@ P sets the size of the Chien array, about 650 cells a step. It is chosen within 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The end-mark-to-outcome latency is 87 cycles at P = 16, against the limit of 116, and it is the same for every codeword.
+An end mark in cycle e gives its outcome in cycle e + 88 (``out_valid`` is launched by the 87th core edge after the edge
+that samples ``rec_cw_end``). This holds for every codeword at P = 16, against the limit of 116. The bench prints the
+count of edges, 87.
 The sustained workload run keeps up with end marks 42 and 43 cycles apart, every codeword above t, at 42.5 cycles per
 codeword.
 

@@ -172,7 +172,7 @@ sign-off of the block on the installed kit, the `fse_eco` column from its sign-o
 | Target | Limit | `fse`, installed kit | `fse_eco`, updated kit | `fse_revb`, updated kit | Check |
 |---|---|---|---|---|---|
 | Throughput, sustained workload | 42.5 cycles per codeword | 42.5 | 42.5 | 42.5 | bench `test=workload` |
-| Outcome latency | 116 cycles | 87 | 87 | 87 | bench `test=workload` |
+| Outcome latency: an end mark in cycle e gives its outcome in cycle e + N | N at most 116 | 88 (87 core edges, printed by the bench) | 88 | 88 | bench `test=workload` |
 | Bench runs, RTL and netlist | all pass | 14 of 14, gatesim 22 of 22 | 14 of 14, gatesim 22 of 22 | 15 of 15 (class 3 run included), gatesim 24 of 24 | bench, gatesim |
 | Line and branch coverage | 90% | 98.5%, 98.3% | 98.5%, 98.3% | 98.5%, 98.3% | coverage |
 | Mutants caught, general and control | 85%, 70% | 93.3%, 90% (`tb/README.rst`) | 93.3%, 90% | 93.3%, 90% | mutants |
