@@ -197,26 +197,23 @@ if {$write_term eq ""} {
   error "revb: the write term of cfg_capture_hold is not shared by its OA21 and AOI21"
 }
 
-# The flop that drives a net through inverters and buffers.
-proc source_flop {net} {
+# The cell that drives a net, seen through inverters and buffers.
+proc source_cell {net} {
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       return ""
     }
     set inst [$driver getInst]
-    if {[string match DFF* [master_of $inst]]} {
-      return $inst
-    }
     if {![string match BUF* [master_of $inst]] && ![string match INV* [master_of $inst]]} {
-      return ""
+      return $inst
     }
     set net [pin_net $inst A]
   }
 }
 
 set data_flop [find_inst {u_axi_port.access_data[0]}]
-set u_flop [source_flop [pin_net $next_state $other_pin]]
+set u_flop [source_cell [pin_net $next_state $other_pin]]
 if {$u_flop eq $data_flop} {
   set write_active_high 0
 } elseif {$u_flop eq $hold_flop} {
