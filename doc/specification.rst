@@ -361,7 +361,8 @@ gates. The flops draw 5.27 mW against 7.83 mW, the combinational cells 9.41 mW a
 gates 4.33 mW against 4.12 mW. Setup at SS was +17.5 ps and hold at FF +8.2 ps; the spread of clock arrival over the
 flops of ``clk`` was 62.9 ps at SS. The figures are estimates, since the memories' power is abstract. The release run of
 release 1.2 (commit 2d6715a, ``runs/release_1_2.rst``) measured 59.05 mW on the installed kit and 59.29 mW after the
-kit-update ECO and after revision B, with 49.62 mW over the whole workload run on the installed kit.
+kit-update ECO and after revision B, with 49.62 mW over the whole workload run on the installed kit. That of release 1.3
+(commit aad0b9d, ``runs/release_1_3.rst``) measured 58.95 mW and 59.19 mW, with 49.57 mW over the whole workload run.
 
 Routing: the ICGx8DC has M1 fingers on its clock pin beside its own V1 cuts, and the router, which does not know the
 kit's 23 nm corner rule between V1 cuts with M2 end caps (V1.S.2), put pin-access vias 18 nm diagonal to them. Every
@@ -790,3 +791,7 @@ them. With the gates it has 52,848 cells (5,896 flip-flops against 5,879, 218 cl
 and a netlist that the logic mapper maps differently throughout. Which equal registers synthesis stopped merging was not
 traced. The 637 spare cells come on top at
 placement, 1.12% of the 57,039 placed standard cells of the first clean run with the gates.
+
+The release 1.3 netlist has 52,776 cells in the synthesis report (52,766 in the sign-off count, 50,969 without buffers
+and ties), 5,896 flip-flops and 7,164 um2 of cell area (release 1.3 run). Its register write enable takes the handshake
+terms, and the logic mapper maps the netlist differently throughout. With the spares, 58,369 standard cells are placed.

@@ -468,3 +468,53 @@ area. A dash is a figure that the stage does not give.
      - 59,060
      - 8,388
      - release_1_2.rst
+   * - working build of the 1.3 RTL (b7dd878 to aad0b9d)
+     - global route and its repair
+     - +4.2
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - -
+     - release_1_3.rst
+   * - same build, detailed route, trial Vt-swap stage on the routed database (not in the tree)
+     - detailed route, extracted timing
+     - +24.1
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - release_1_3.rst
+   * - release run 1.3, ``fse`` (aad0b9d)
+     - full flow, sign-off, SIGNOFF PASS
+     - +24.1 (sign-off)
+     - 0
+     - +7.2 (FF, sign-off)
+     - 0
+     - 0
+     - 58,369
+     - 8,335
+     - release_1_3.rst
+   * - release run 1.3, ``fse_eco`` (aad0b9d)
+     - kit-update ECO (5 Vt swaps, no route), sign-off, SIGNOFF PASS
+     - +15.3 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 58,369
+     - 8,335
+     - release_1_3.rst
+   * - release run 1.3, ``fse_revb`` (aad0b9d)
+     - metal ECO, sign-off, SIGNOFF PASS
+     - +15.4 (sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 0
+     - 0
+     - 58,369
+     - 8,335
+     - release_1_3.rst

@@ -355,7 +355,7 @@
  
  Since the capture memories have no reset value and no clear walk, the capture run writes every word before it
  compares any, so a write to a wrong word shows as a word that lost its older data.
-@@ -203,4 +209,5 @@
+@@ -209,4 +215,5 @@
     verilator --binary --timing --top-module fse_tb rtl/fse_gf_pkg.sv rtl/*.sv tb/macros/*.sv tb/fse_reference.sv tb/fse_tb.sv
  
  The clock gate instantiates an ASAP7 cell, so a build outside ``signoff`` also needs a model of that cell. Runs start from

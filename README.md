@@ -11,13 +11,26 @@ metal-only revision, is built as a third level.
 
 ![Floorplan of fse: memories, units, pin edges and clock entry](runs/floorplan.png)
 
-*Placed `fse` of the release 1.2 run (`make floorplan-picture`): the ten memories outlined and named, standard cells
+*Placed `fse` of the release 1.3 run (`make floorplan-picture`): the ten memories outlined and named, standard cells
 coloured by unit, the 49 spare groups framed, the pin edges of each interface and the clock entry at the northeast
 corner. Synthesis flattens the hierarchy, so a cell without a unit in its name takes the unit of the named cell that it
 feeds, and the colours are an attribution rather than exact hierarchy. The routed layout of the same run is
 `runs/route_layout.png`.*
 
-**Release 1.2 is commit 2d6715a, the latest release.** It gives the base layout spare cells and a revision byte that
+**Release 1.3 is commit aad0b9d, the latest release.** It mends the AXI port, so that a write cut by
+`s_axi_aresetn` between the edge at which the port sees it and the edge of its handshake changes no register and starts
+no clear, and it changes nothing else at the ports. The RTL change took a new run of every level. `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of that commit, with an empty build folder, rebuilt all three levels in 207
+minutes and gave SIGNOFF PASS for each: `fse` on the installed kit (28 checks passed), `fse_eco` on the updated kit (29
+passed) and `fse_revb` on the updated kit (29 passed, `frozen` with no change to the base layers). Every own script
+passed on each level (release run, `runs/release_1_3.rst`). `signoff run --release` then passed for each configuration
+on the same build, and `make views views-eco views-revb` wrote the hand-off views of the three levels. Power over the
+workload set's traffic is 58.95 mW (`fse`) and 59.19 mW (`fse_eco`, `fse_revb`) against the goal of 60 mW (estimates).
+The locked bench, with the cut writes in run `reset_axi`, passes unchanged on `fse` and `fse_eco`, and revision B's
+bench on `fse_revb`. The kit-update ECO and revision B run again on the new layout, so no ECO or metal-change script of
+an earlier release is left out of the build.
+
+**Release 1.2 is commit 2d6715a.** It gives the base layout spare cells and a revision byte that
 metal can change, gates the clocks of the registers that hold in most cycles, and makes the first metal-only
 revision, revision B, as a third level. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of that commit, with an
 empty build folder, rebuilt all three levels in 146 minutes and gave SIGNOFF PASS for each: `fse` on the installed kit
@@ -36,10 +49,52 @@ passed for both configurations on the same build. The block drew 52.8 mW at the 
 workload run, against the goal of 60 mW and 85.0 mW in release 1.0. The same database draws 61.9 mW over the workload
 set's traffic alone, the measure of release 1.2.
 
-**Release 1.0 is commit a17f940**, signed off the same way on both levels (`runs/release_1_0.rst`). All three releases
+**Release 1.0 is commit a17f940**, signed off the same way on both levels (`runs/release_1_0.rst`). All four releases
 stay buildable from their commits.
 
 What is open, and what was not run, is listed in the section Open items and what was not run.
+
+## Release 1.3: writes cut by an AXI reset
+
+AXI4-Lite takes a write only through its handshake, and a manager drops `AWVALID` and `WVALID` while `s_axi_aresetn` is
+low. In release 1.2 a write that the port had seen, with `AWREADY` and `WREADY` raised, still reached `CONTROL`,
+`INTERVAL_LENGTH`, `SCRATCH` or `CLEAR` when `s_axi_aresetn` fell before its handshake edge, since the register file
+took its enable from the port state alone and only the state machine is reset by `s_axi_aresetn`; a cut write of 2 to
+`CLEAR` started a histogram clear. The enable now needs `s_axi_aresetn`, `AWVALID` and `WVALID` at that edge, for every
+register and for the clear requests alike (interface specification, sections AXI4-Lite port and Resets). The read path
+commits nothing from the port state alone: the request tag is held by `s_axi_aresetn`, the core drops a pending request,
+and reads have no side effects.
+
+- The locked bench carries the case in run `reset_axi` (writes to `SCRATCH`, `CONTROL`, `INTERVAL_LENGTH` and `CLEAR` cut
+  by an AXI reset, each followed by the configuration read-back, and the histogram checked at the end of the run). It
+  fails on the RTL of release 1.2 and passes on the mended RTL, on both netlists and on revision B.
+- The revision B patches are made again against the mended RTL and bench and apply without offset or fuzz.
+  Synthesis now gives the write term of `CONTROL` byte 0 the other polarity, and `flow/revb.tcl` reads the polarity from
+  the flop behind the next-state OA21's other input (specification, section Spare cells and metal-only revisions).
+- Every level is laid out and signed off again: the block from synthesis, the kit-update ECO on its routed database, and
+  revision B on the ECO's.
+
+Before and after, both from release runs: release 1.2 at 2d6715a (`runs/release_1_2.rst`) and release 1.3 at aad0b9d
+(`runs/release_1_3.rst`). Figures marked (est.) rest on the memories' typical-only timing views or abstract power.
+
+| Figure | 1.2 `fse` | 1.3 `fse` | 1.2 `fse_eco` | 1.3 `fse_eco` | 1.2 `fse_revb` | 1.3 `fse_revb` |
+|---|---|---|---|---|---|---|
+| Cells at synthesis | 52,767 | 52,766 | 52,767 | 52,766 | 52,861 | 52,728 (resynthesis for equivalence) |
+| Placed standard cells (spares' share) | 59,060 (1.08%) | 58,369 (1.09%) | 59,060 | 58,369 | 59,060 | 58,369 |
+| Standard-cell area, utilization with the memories | 8,388 um2, 51.7% | 8,335 um2, 51.5% | 8,388 um2, 51.7% | 8,335 um2, 51.5% | 8,388 um2, 51.7% | 8,335 um2, 51.5% |
+| Setup slack, SS / FF (est.) | +0.9 / +183.9 ps | +24.1 / +260.4 ps | +13.0 / +186.6 ps | +15.3 / +248.9 ps | +12.8 / +186.6 ps | +15.4 / +247.8 ps |
+| Hold slack, SS / FF (est.) | +31.0 / +7.8 ps | +26.3 / +7.2 ps | +31.7 / +8.7 ps | +27.5 / +7.8 ps | +31.7 / +8.7 ps | +27.4 / +7.7 ps |
+| `clk` / `axi_clk` insertion max, SS | 336.9 / 303.8 ps | 309.5 / 303.0 ps | 341.3 / 306.9 ps | 313.7 / 306.0 ps | 341.3 / 306.7 ps | 313.5 / 306.2 ps |
+| Skew, SS | 67.7 ps | 69.9 ps | 69.2 ps | 70.9 ps | 69.2 ps | 70.7 ps |
+| Worst clock-tree pin slew, SS | 54.1 ps | 53.0 ps | 56.6 ps | 56.0 ps | 56.6 ps | 56.0 ps |
+| Power over the workload set's traffic, TT (est.) | 59.05 mW | 58.95 mW | 59.29 mW | 59.19 mW | 59.29 mW | 59.19 mW |
+| Power over the whole workload run, TT (est.) | 49.62 mW | 49.57 mW | 49.76 mW | 49.71 mW | 49.76 mW | 49.71 mW |
+| Static drop, worst rail (est.) | 0.54% (3.8 mV) | 0.57% (4.0 mV) | 0.55% (3.8 mV) | 0.58% (4.0 mV) | 0.55% (3.8 mV) | 0.58% (4.0 mV) |
+| Standard cells changed against the start | - | - | 0.02% (13 Vt swaps) | 0.01% (5 Vt swaps, no wire changed) | 0 | 0 |
+| Spares used, nets changed, layers touched | - | - | - | - | 13 spare cells of 3 groups, 46 pin changes, 13 new nets, 41 nets with new routing | 13 spare cells of 3 groups, 46 pin changes, 13 new nets, 322 nets with new routing (78 routed, markers included); M1 to M7 only, base layers and V7 to M9 unchanged (frozen) |
+
+The whole-run figures come from power-only runs of copies of the configurations without the `[power]` window, in each
+release run's build.
 
 ## Release 1.2: spare cells and revision B
 
@@ -164,10 +219,10 @@ Each memory clock pin's power in release 1.1, against 2.24 mW for every pin in r
 
 ## Targets and results
 
-Every figure comes from the release 1.2 run at commit 2d6715a (`runs/release_1_2.rst`): the `fse` column from its
+Every figure comes from the release 1.3 run at commit aad0b9d (`runs/release_1_3.rst`): the `fse` column from its
 sign-off of the block on the installed kit, the `fse_eco` column from its sign-off of the ECO database and the
-`fse_revb` column from that of revision B, both on the updated kit. The figures of release 1.1 are in
-`runs/release_1_1.rst` and in the before-and-after tables above.
+`fse_revb` column from that of revision B, both on the updated kit. The figures of earlier releases are in their run
+records and in the before-and-after tables above.
 
 | Target | Limit | `fse`, installed kit | `fse_eco`, updated kit | `fse_revb`, updated kit | Check |
 |---|---|---|---|---|---|
@@ -176,24 +231,24 @@ sign-off of the block on the installed kit, the `fse_eco` column from its sign-o
 | Bench runs, RTL and netlist | all pass | 14 of 14, gatesim 22 of 22 | 14 of 14, gatesim 22 of 22 | 15 of 15 (class 3 run included), gatesim 24 of 24 | bench, gatesim |
 | Line and branch coverage | 90% | 98.5%, 98.3% | 98.5%, 98.3% | 98.5%, 98.3% | coverage |
 | Mutants caught, general and control | 85%, 70% | 93.3%, 90% (`tb/README.rst`) | 93.3%, 90% | 93.3%, 90% | mutants |
-| Cells at synthesis (P = 16) | 50,000 planned, bound 75,000 | 52,767 (50,948 without buffers and ties) | the same synthesis | 52,861 (50,975), resynthesis of revision B | size |
-| Setup slack, slow corner, extracted | 0 | +0.9 ps (est.) | +13.0 ps (est.) | +12.8 ps (est.) | slack |
-| Hold slack, both modes, every corner | 0 | +7.8 ps (est.) | +8.7 ps (est.) | +8.7 ps (est.) | slack |
-| Clock insertion, `clk` / `axi_clk`, slow corner | 350 ps / 420 ps | 336.9 / 303.8 ps max | 341.3 / 306.9 ps max | 341.3 / 306.7 ps max | `make check-clocks` |
-| Skew, every corner | 80 ps | 67.7 ps | 69.2 ps | 69.2 ps | `make check-clocks` |
-| Clock-tree pin slew, every corner | 60 ps | 54.1 ps (`u_counts_b.u_high.u_macro_clock_buf/A`) | 56.6 ps (`u_capture.region_count[233]/CLK`) | 56.6 ps | `make check-clocks` |
-| Register clock-pin slew, typical corner | 60 ps | 45.8 ps | 48.5 ps | 48.5 ps | clocks |
-| Data-pin slew, slow corner | 320 ps | 237.4 ps worst | 244.4 ps worst | 244.4 ps worst | electrical |
+| Cells at synthesis (P = 16) | 50,000 planned, bound 75,000 | 52,766 (50,969 without buffers and ties) | the same synthesis | 52,728 (50,911), resynthesis of revision B | size |
+| Setup slack, slow corner, extracted | 0 | +24.1 ps (est.) | +15.3 ps (est.) | +15.4 ps (est.) | slack |
+| Hold slack, both modes, every corner | 0 | +7.2 ps (est.) | +7.8 ps (est.) | +7.7 ps (est.) | slack |
+| Clock insertion, `clk` / `axi_clk`, slow corner | 350 ps / 420 ps | 309.5 / 303.0 ps max | 313.7 / 306.0 ps max | 313.5 / 306.2 ps max | `make check-clocks` |
+| Skew, every corner | 80 ps | 69.9 ps | 70.9 ps | 70.7 ps | `make check-clocks` |
+| Clock-tree pin slew, every corner | 60 ps | 53.0 ps (`u_capture.region_count[160]/CLK`) | 56.0 ps (the same pin) | 56.0 ps | `make check-clocks` |
+| Register clock-pin slew, typical corner | 60 ps | 46.1 ps | 48.7 ps | 48.7 ps | clocks |
+| Data-pin slew, slow corner | 320 ps | 241.0 ps worst | 248.7 ps worst | 253.0 ps worst | electrical |
 | SLVT share | 25% of cells | 0% | 0% | 0% | `make check-vt` |
 | Scan flush, 16 chains | all shift | 16 of 16 (5,896 flops) | 16 of 16 | 16 of 16 (5,897 flops) | `make scan-flush` |
 | Control outputs after reset, RTL and netlist | none unknown | none, none | none (netlist) | none (netlist) | `make xprop`, `make xprop-netlist` |
 | DRC, LVS, routing | clean | clean (0 violations) | clean (0 violations) | clean (0 violations) | drc, lvs, routing |
-| Static IR drop per rail | 2.5% | 0.54% worst rail (3.8 mV) (est.) | 0.55% (3.8 mV) (est.) | 0.55% (3.8 mV) (est.) | ir |
-| Power, typical corner, workload set's traffic | 60 mW | 59.05 mW (est.) | 59.29 mW (est.) | 59.29 mW (est.) | goals, power |
+| Static IR drop per rail | 2.5% | 0.57% worst rail (4.0 mV) (est.) | 0.58% (4.0 mV) (est.) | 0.58% (4.0 mV) (est.) | ir |
+| Power, typical corner, workload set's traffic | 60 mW | 58.95 mW (est.) | 59.19 mW (est.) | 59.19 mW (est.) | goals, power |
 | Die area, fixed at RTL freeze | 26,372.0 to 26,372.2 um2 | 26,372.07 um2 | 26,372.07 um2 | 26,372.07 um2 | goals |
-| Spares, about 1% of standard cells | 49 groups | 637 of 59,060 (1.08%) | kept | 13 used, kept in place | `make spare-report` |
+| Spares, about 1% of standard cells | 49 groups | 637 of 58,369 (1.09%) | kept | 13 used, kept in place | `make spare-report` |
 | Banned cells of the updated kit | none | 0 | 0 | 0 | `make count-banned`, layout |
-| Standard cells changed against the start | 5% (ECO), 0 (revision B) | - | 0.02% (13 Vt swaps) | 0 | goals, `make eco-share` |
+| Standard cells changed against the start | 5% (ECO), 0 (revision B) | - | 0.01% (5 Vt swaps) | 0 | goals, `make eco-share` |
 | Logic, ports, clock tree, pins, outline, top mesh kept | kept | - | kept | kept, base layers too | frozen |
 
 The figures of the physical runs and their records are in `runs/`.
@@ -212,6 +267,10 @@ the routed database of 1.2 missed setup at SS by 13.6 ps on the updated kit in t
 to LVT brought it to +13.0 ps, the later stages changed nothing, and the route stage had no net to route, so the ECO
 changed no wire. Sign-off read +13.0 ps (`runs/release_1_2.rst`).
 
+In the release run of 1.3 the routed database met setup at SS by 9.1 ps on the updated kit in the ECO's own timing; 5
+swaps to LVT brought it to +15.3 ps, the later stages changed nothing and the route stage again had no net to route.
+Sign-off read +15.3 ps (`runs/release_1_3.rst`).
+
 ## Hand-off views
 
 `make views`, `make views-eco` and `make views-revb` write the routed database, GDS, netlists with and without
@@ -221,31 +280,37 @@ name each view, the run and kit that it comes from, and what the chip needs from
 
 ## Open items and what was not run
 
-- The block's setup slack at SS is +0.9 ps in the release run, against +11.4 ps in the fourth clean run with the gates,
-  whose flow was the same up to the ECO: the stage reports agree up to global routing and the hold stage after it, and
-  the detailed route, on eight threads, then differed from its first pass. Runs of the same commit do not repeat
-  exactly after that stage, so the block's setup margin on the installed kit may come out a few picoseconds either side.
-- The ECO's swap stage reached +13.0 ps against its 15 ps aim, since the resizer estimates the swapped cells' nets from
-  placement while it chooses; the margin left to sign-off is 13.0 ps (`fse_eco`) and 12.8 ps (`fse_revb`).
+- The block's setup slack at SS is +24.1 ps in the release run of 1.3 and was +0.9 ps in that of 1.2. The detailed
+  route, on eight threads, has not always repeated between runs of one commit (release 1.2 against the fourth clean run
+  of 1.2), so the block's setup margin on the installed kit may come out some picoseconds either side. The flow has no
+  stage that repairs setup on the routed block; a stage of Vt swaps on the routed database was tried on a working build
+  of 1.3 (`runs/release_1_3.rst`) and is not in the tree.
+- The ECO's swap stage estimates the swapped cells' nets from placement while it chooses, so it can stop short of its
+  15 ps aim: +13.0 ps in release 1.2, +15.3 ps in release 1.3 (`fse_eco`; +15.4 ps for `fse_revb`).
+- The write enable's `AWVALID` and `WVALID` terms act only when a manager drops a valid before its handshake with
+  `s_axi_aresetn` high, which AXI forbids; the bench never does so, and no bench run covers those two terms. Such a
+  write still gets its B response.
 - The banned-cell swap of the ECO has never met a banned instance, since the flow bars those cells, so it has not run on
   a real swap. A swap made with the resizer before the global route is loaded stops OpenROAD; whether the banned swap,
   made before the Liberty is read, would do the same has not been tried.
 - The routes of the ECO and of revision B stop now and then on a pin without an access point (DRT-1231), on nets that
-  they had not touched, and they retry with that pin's net rerouted; each retry costs a route of 5 to 15 minutes. The
-  release run's ECO routed nothing, and revision B's route met no DRT-1231.
-- Power is 59.05 mW (`fse`) and 59.29 mW (`fse_eco`, `fse_revb`) against 60 mW, so the margin is 0.7 to 1.0 mW; the
+  they had not touched, and they retry with that pin's net rerouted; each retry costs a route of 5 to 15 minutes. In
+  the release runs of 1.2 and 1.3 the ECO routed nothing, and revision B's route met no DRT-1231.
+- Power is 58.95 mW (`fse`) and 59.19 mW (`fse_eco`, `fse_revb`) against 60 mW, so the margin is 0.8 to 1.1 mW; the
   memories take 39.9 mW of it (32 mW fixed figures, abstract power).
-- Register clock gates lengthen the clock arrival spread of `clk` from 27 ps to 63 to 69 ps at SS (limit 80 ps), since the
+- Register clock gates lengthen the clock arrival spread of `clk` from 27 ps to 63 to 71 ps at SS (limit 80 ps), since the
   flops behind a gate are clocked one gate delay after the other flops of their leaf.
 - The routes of revision B and of the kit-update ECO leave spacing markers on nets that keep their wires, clock nets
   among them, which later tries clear by rerouting the marker nets. Revision B rerouted some untouched nets that way
-  (the change record lists the changed nets; the marker nets are in `build/fse_revb/reroute_nets.txt`).
+  (the change record lists the changed nets; the marker nets are in `build/fse_revb/reroute_nets.txt`). In release 1.3
+  it took three tries (30, 67 and 78 nets; the second left more markers than the first), and the third moved the wires
+  of 322 nets in all. The route allows two tries for markers, so a revision that needed a third would stop the build.
 - The run from the register file to the outcome registers is about 45 um in this floorplan, not the 100 to 150 um of
   the plan, so revision B uses no spare buffer.
 - OpenSTA does not apply the SDC's clock-path transition limit to a propagated clock, so `report_check_types` does not
   show it; the own clock check holds every tree pin to 60 ps at every corner.
 - Mutants that survive are in the logic that holds a memory clock gate open, as argued in `tb/README.rst` (93.3% and
-  90% in the release run of 1.2, 93.3% and 85% in release 1.1).
+  90% in the release runs of 1.2 and 1.3, with the same four survivors; 93.3% and 85% in release 1.1).
 - The flow's shift-mode hold stage frees `scan_en`, so it repairs the functional and scan paths together, a superset of
   the mode. Sign-off times the mode itself.
 - Chain 15 steps from registers on the core tree to those behind the AXI clock gate without a lockup latch. Its hold is
