@@ -173,3 +173,11 @@ cells, spares, and the change share against its start:
 
    scan: PASS: 16 chains, 5897 flops, 97 unused spares set aside (274 s)
    eco_share: 0 changed, 0.00% of the start, limit 0.0% PASS
+
+CI
+--
+
+``.ci/run`` with an empty HOME passed in fresh clones of aad0b9d (827 s, beside the release run) and of 119a722, the
+commit that records this release (709 s): function checks, the flow through global placement, the early constraint
+check, the floorplan check, and revision B's design and bench. The commits after aad0b9d change only documents, run
+records, pictures, ``runs/signoff.csv`` and the line numbers of one hunk of ``eco/revb/bench.patch``.
